@@ -1,0 +1,596 @@
+Windermere-BSU block splitter
+=============================
+
+The block splitter unit (BSU) sits between the match finder and the entropy
+coder of one compression engine. It buffers sequences in super-blocks of up to
+2,048, counts the symbols that each of a super-block's eight segments would
+send, prices single segments and merged runs of segments with an entropy
+estimate, and sends the sequences on in their original order with a flag on the
+last sequence of each partition. The entropy coder starts a new block, with its
+own tables, after each flag. Literal bytes are counted and then dropped,
+because the match finder keeps them.
+
+The block is one flat hard macro, closed at 1.1 GHz on ASAP7 and placed eight
+times on the chip. The level and the top module are both named ``bsu``. The
+port-level behaviour, the registers and every ordering rule are given in the
+interface specification (doc/interface.rst). This document covers the
+architecture, the arithmetic that the reference model and the RTL share bit for
+bit, the floorplan, the clocking and the budgets.
+
+Data flow
+---------
+
+A sequence enters at the west edge, is coded by the intake, and is written as
+a 78-bit record into the sequence buffer bank that is filling. At the same
+time its literal bytes are counted in four byte lanes, and its length and
+offset codes in 121 counters. When a segment closes, its counts are drained
+into the segment store, 96 words per segment. When a super-block closes, the
+estimator and the merge control price the segments from the store and decide
+where partitions end. The release then reads the bank in order and sends each
+record east with the partition-end flag.
+
+The sequence buffer has three banks that rotate through FILL, DECIDE and
+RELEASE, so that a super-block can fill while the one before it is decided and
+the one before that is sent. The literal tables and the segment store are
+double-buffered in the same way, by segment and by super-block.
+
+.. list-table:: Units
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Function
+     - Macros
+   * - Intake
+     - ``bsu_intake``
+     - Skid buffer, Deflate and Zstandard codes, parity, segment and
+       super-block closing, buffer writes, drain sequencing
+     -
+   * - Sequence buffer
+     - ``bsu_seq_buffer``
+     - Three banks of 2,048 records with their metadata and rotation
+     - 6 x ``fakeram7_2048x39``
+   * - Literal histogram
+     - ``bsu_lit_hist``, 4 x ``bsu_lit_lane``
+     - Byte counts per lane, double-buffered tables, drain and clear
+     - 8 x ``fakeregfile_64x64``
+   * - Code counts
+     - ``bsu_code_count``
+     - 121 saturating counters and their drain copy
+     -
+   * - Segment store
+     - ``bsu_seg_store``
+     - Summed counts of eight segments, two banks of three macros
+     - 6 x ``fakeram_256x64``
+   * - Estimator
+     - ``bsu_estimator``, ``ESTIMATOR_LANES`` x ``bsu_est_lane``
+     - Symbol prices, per-alphabet sums, histogram price
+     -
+   * - Merge control
+     - ``bsu_merge_ctrl``
+     - Pass sequencing, merge test, partition boundaries
+     -
+   * - Release
+     - ``bsu_release``
+     - In-order reads, parity check, partition-end flag, output queue
+     -
+   * - Configuration
+     - ``bsu_cfg_port`` (clk_cfg), ``bsu_regs`` (clk_core)
+     - Request/acknowledge port, crossing, registers and counters
+     -
+   * - Wrappers
+     - ``bsu_sram_2048x39``, ``bsu_sram_256x64``, ``bsu_regfile_64x64``,
+       ``bsu_clock_gate``, ``bsu_sync``, ``bsu_reset_sync``
+     - Every macro, clock gate and synchronizer is instantiated through one
+       of these
+     -
+
+Records
+-------
+
+The match finder's sequence ``mf_seq[57:0]`` holds four fields.
+
+.. list-table:: Sequence fields
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 16:0
+     - literal length, ``ll``
+   * - 33:17
+     - match length, ``ml``
+   * - 55:34
+     - offset
+   * - 57:56
+     - repeat code
+
+The intake adds the codes and a stream-end bit to make 76 data bits ``d``.
+
+.. list-table:: Record data bits
+   :header-rows: 1
+
+   * - Bits of d
+     - Field
+   * - 57:0
+     - the sequence as received
+   * - 63:58
+     - literal-length code (Zstandard), zero in Deflate
+   * - 69:64
+     - match-length code (Zstandard), or Deflate length code n for symbol
+       257 + n
+   * - 74:70
+     - offset code (Zstandard), or Deflate distance code
+   * - 75
+     - stream end, set on the record of the sequence that came with
+       ``mf_last``
+
+The record is stored as two 39-bit words, word 0 = {p0, d[37:0]} and word 1 =
+{p1, d[75:38]}, each with even parity, so p0 = ^d[37:0] and p1 = ^d[75:38].
+The stored record r[77:0] is {word 1, word 0}. The entropy coder receives
+``ec_data[79:0]`` = {parity error, partition end, r[77:0]}.
+
+A sequence with ``ml`` = 0 carries trailing literals only. It counts no code in
+any alphabet and its record carries zero codes. In Zstandard such a sequence
+is not a sequence of the block at all, which is why its literal-length code is
+not counted either.
+
+Length and offset codes
+-----------------------
+
+Zstandard codes follow the baselines of the Zstandard format (RFC 8878,
+section 3.1.1.3.2.1). A code is the largest code whose baseline does not
+exceed the value.
+
+.. list-table:: Zstandard literal-length baselines
+   :header-rows: 1
+
+   * - Codes
+     - Baselines
+   * - 0 to 15
+     - 0 to 15
+   * - 16 to 24
+     - 16, 18, 20, 22, 24, 28, 32, 40, 48
+   * - 25 to 35
+     - 64, 128, 256, 512, 1024, 2048, 4096, 8192, 16384, 32768, 65536
+
+.. list-table:: Zstandard match-length baselines
+   :header-rows: 1
+
+   * - Codes
+     - Baselines
+   * - 0 to 31
+     - 3 to 34
+   * - 32 to 42
+     - 35, 37, 39, 41, 43, 47, 51, 59, 67, 83, 99
+   * - 43 to 52
+     - 131, 259, 515, 1027, 2051, 4099, 8195, 16387, 32771, 65539
+
+A Zstandard match length of 1 or 2 takes code 0 and is a protocol error. The
+offset value is offset + 3 when the repeat code is 0, and the repeat code
+itself (1 to 3) otherwise, in which case the offset field is not used. The
+offset code is floor(log2(offset value)), so 22-bit offsets give codes 0 to
+22 of the 32.
+
+Deflate codes follow RFC 1951, section 3.2.5. For a match length l from 3 to
+257, with v = l - 3, the length code n is v when v < 8, and otherwise
+4 (h - 1) + ((v >> (h - 2)) & 3) with h = floor(log2 v). Length 258 takes
+n = 28. For a distance d from 1 to 32,768, with v = d - 1, the distance code
+is v when v < 4, and otherwise 2 h + ((v >> (h - 1)) & 1) with h =
+floor(log2 v). The repeat code is not used in Deflate. A length below 3 takes
+code 0, a length above 258 takes code 28, a distance of 0 takes code 0 and a
+distance above 32,768 takes code 29, and each of these is a protocol error.
+
+Intake
+------
+
+A beat moves when ``mf_valid`` and ``mf_ready`` are both high. Every input
+lands in a flop, and ``mf_ready`` is a flop output with a two-entry skid
+buffer behind it. The literal bytes of all beats form one stream in lane
+order. The intake keeps the count of bytes received since the last sequence
+(``pending``). On a beat that carries a sequence, the first ``ll`` -
+``pending`` valid lanes belong to that sequence, and the lanes after them
+belong to the next sequence. When that difference is negative the beat's
+lanes all go to the next sequence, and when it exceeds the beat's valid lanes
+they all go to this one. Both cases are protocol errors. Each lane's byte is
+tagged with the literal table of the segment it belongs to, so the byte after
+a segment-closing sequence goes to the other table on the same beat.
+
+A segment closes after the sequence that brings it to 256 sequences or to
+16,384 bytes of input, where input is the sum of ``ll`` and ``ml``. A
+super-block closes after its eighth segment or after the sequence with
+``mf_last``, which also closes its segment. Every segment holds at least one
+sequence, and a super-block at most 2,048.
+
+The format (CONTROL.format) is latched at the first beat of each stream, that
+is the first beat after a core reset or after a beat with ``mf_last``. It is
+carried with the bank and decides the codes, the counters and the prices of
+the whole stream.
+
+Three cases stall the intake. Each lowers ``mf_ready`` and is counted in
+STALL_CYCLES.
+
+.. list-table:: Intake stalls
+   :header-rows: 1
+
+   * - Case
+     - Bound
+   * - A segment closes after n < 96 sequences, while the drain of the
+       segment before it is still running
+     - 96 - n cycles, plus the drain's own pipeline of at most 8 cycles
+   * - A super-block needs its segment-store bank while the decision of the
+       super-block two before it is still running
+     - the rest of that decision
+   * - A super-block starts while no sequence-buffer bank is free, after a
+       stream end left a short super-block behind
+     - the rest of one decision and one release
+   * - A core reset ends
+     - 64 cycles of table clear, before ``mf_ready`` first rises
+
+The three-bank buffer can't avoid the third case, because a single-port bank
+can't fill and release at once. Throughput is therefore measured within a
+long stream of full segments.
+
+Literal histogram
+-----------------
+
+Each of the four lanes counts the byte in its own lane position, in one of its
+two tables. Table word w holds the 16-bit counts of bytes 4w to 4w + 3, byte
+4w in bits 15:0. A count saturates at 65,535. The lane reads the word in the
+cycle after the byte arrives, registers the read data, and in the next cycle
+increments the field and writes the word back. A later byte whose word and
+table match a write still in flight takes the newer word through a bypass. The
+address and table compares are made one stage early from registers, so the
+one-cycle loop holds only the bypass mux, the field select, the saturating
+increment and the field insert. The regfile returns unknown data when a read
+and a write of one word meet in a cycle, so the lane never uses the read data
+of such a cycle.
+
+The drain of a table starts after the last write of its segment. For each word
+w from 0 to 63 it reads the word from the four lanes' tables, adds the four
+counts of each byte with saturation, sends the sums to the segment store, and
+writes zero back. After a core reset all eight tables are cleared, in 64
+cycles, before ``mf_ready`` first rises.
+
+Code counts and segment store
+-----------------------------
+
+The 121 counters hold Zstandard's 36 literal-length codes, 53 match-length
+codes and 32 offset codes, in that order as code index i from 0 to 120
+(literal length i, match length i - 36, offset i - 89). Deflate uses the
+match-length counters 0 to 28 for its length codes and the offset counters 0
+to 29 for its distance codes, and counts no literal-length code. Each sequence
+adds one to at most one counter of each alphabet, with saturation at 65,535.
+At segment close the counts move to the drain copy in one cycle and the
+counters restart from zero.
+
+A segment's drain writes 96 words of 64 bits into its slot of the store bank,
+one word per cycle, in word order.
+
+.. list-table:: Segment store slot
+   :header-rows: 1
+
+   * - Words
+     - Contents
+   * - 0 to 63
+     - summed literal counts, four per word, byte 4w in bits 15:0
+   * - 64 to 94
+     - code counts, four per word, code index 4 (w - 64) + k in bits
+       16 k + 15 : 16 k; indices 121 to 123 are zero
+   * - 95
+     - summary: sequence count in bits 15:0, input bytes (sum of ``ll`` +
+       ``ml``) in bits 39:16, literal bytes (sum of ``ll``) in bits 63:40
+
+A store bank is three ``fakeram_256x64`` macros. Word w of slot s lives in
+macro w mod 3 at address 32 s + floor(w / 3). Super-block j uses store bank
+j mod 2. The drain writes only the bank of the super-block that is filling,
+and the estimator reads and writes only the bank that is being decided.
+
+Prices
+------
+
+All prices are integers in units of 1/256 bit. The base-2 logarithm of a
+positive integer x is approximated as L(x) = 256 e + T[m], where e =
+floor(log2 x) and m is the six bits below the leading one of x (zero-filled
+when e < 6, that is m = (x << (6 - e)) & 63, and m = (x >> (e - 6)) & 63
+otherwise). T[m] = round(256 log2(1 + m / 64)).
+
+.. list-table:: Log table T[m]
+   :header-rows: 1
+
+   * - m
+     - T[m] for m, m + 1, ... m + 7
+   * - 0
+     - 0, 6, 11, 17, 22, 28, 33, 38
+   * - 8
+     - 44, 49, 54, 59, 63, 68, 73, 78
+   * - 16
+     - 82, 87, 92, 96, 100, 105, 109, 113
+   * - 24
+     - 118, 122, 126, 130, 134, 138, 142, 146
+   * - 32
+     - 150, 154, 157, 161, 165, 169, 172, 176
+   * - 40
+     - 179, 183, 186, 190, 193, 197, 200, 203
+   * - 48
+     - 207, 210, 213, 216, 220, 223, 226, 229
+   * - 56
+     - 232, 235, 238, 241, 244, 247, 250, 253
+
+F(x) = x L(x), with F(0) = F(1) = 0. For a histogram h the price is
+
+    P(h) = sum over its alphabets a of
+    F(N_a) - sum over i in a of F(h_i) + H0_a + H1_a nz_a
+
+where N_a is the alphabet's total count and nz_a the number of its symbols with
+a non-zero count. Extra bits are equal for every partition and are left out.
+
+.. list-table:: Alphabets and header constants (1/256 bit)
+   :header-rows: 1
+
+   * - Format
+     - Alphabet
+     - Symbols
+     - H0
+     - H1
+   * - Zstandard
+     - literals
+     - store words 0 to 63
+     - 16,384 (64 bits)
+     - 1,024 (4 bits)
+   * - Zstandard
+     - literal-length codes
+     - code indices 0 to 35
+     - 2,048 (8 bits)
+     - 1,280 (5 bits)
+   * - Zstandard
+     - match-length codes
+     - code indices 36 to 88
+     - 2,048
+     - 1,280
+   * - Zstandard
+     - offset codes
+     - code indices 89 to 123
+     - 2,048
+     - 1,280
+   * - Deflate
+     - literals, end of block and lengths
+     - store words 0 to 63, one end-of-block symbol of count 1, code indices
+       0 to 88
+     - 18,944 (74 bits)
+     - 1,280
+   * - Deflate
+     - distances
+     - code indices 89 to 123
+     - 0
+     - 1,280
+
+Deflate's literal-length counters are always zero and its unused code indices
+too, so the ranges above give each format exactly its own symbols. The
+end-of-block symbol adds 1 to N_a and 1 to nz_a, and F(1) = 0 to the sum.
+
+The bounds follow from the widths. A symbol count is at most 65,535, so L(h_i)
+is at most 4,095 (12 bits) and F(h_i) fits 28 bits. N_a is below 2^25, L(N_a)
+is at most 6,399 and F(N_a) fits 38 bits. A price fits 40 bits, unsigned,
+since F(N_a) is never below the sum of the F(h_i).
+
+Merge control
+-------------
+
+Merging runs left to right over the super-block's n segments. The open group G
+starts as segment 0, priced by a single pass. For each later segment s, a pair
+pass reads slot g, which holds the histogram of G, and slot s. It prices the
+merged histogram m = G + s (each symbol summed with saturation at 65,535) and
+s itself, using half the lanes for each, and writes m back into slot g. The
+summary word of m is the field-wise sum of the two summaries. The segments
+merge when both
+
+* P(m) < P(G) + P(s) + MERGE_MARGIN, compared as signed numbers, and
+* the format is Deflate, or the input bytes of G and s together are at most
+  131,072.
+
+On a merge, P(G) becomes P(m). Otherwise a partition ends after segment s - 1,
+s opens the next group with g = s, and P(G) becomes P(s). The write into slot
+g is harmless either way, because slot g is read again only after a merge. A
+partition always ends after the last segment. The result is the boundary mask,
+bit s set when a partition ends after segment s.
+
+The second rule keeps every Zstandard partition within the format's block
+limit of 128 KB. A segment alone stays within it as long as one Zstandard
+sequence covers at most 114,689 bytes (16,383 + 114,689 = 131,072), so a
+longer sequence is a protocol error.
+
+A pair pass reads g[w] in word slot w and s[w] in slot w + 1, and writes g[w]
+in slot w + 2 + L, with L a multiple of 3. The three accesses of each slot fall
+in three different macros. With 8 lanes a pair pass moves one word per cycle
+and a single pass two words per cycle, from macros (2 t) mod 3 and (2 t + 1)
+mod 3. With 6 lanes a pair pass has an idle cycle in four, and then all three
+streams pause together, so the rotation holds in every active cycle. No store
+macro is ever accessed twice in one cycle. ``ESTIMATOR_LANES`` may be 6 or 8.
+More lanes add no throughput, since a pair pass is bound by the three store
+accesses per word slot and a single pass by the two words a cycle that the
+three macros can give.
+
+Release
+-------
+
+The release reads the bank in order, one record per cycle, checks both words'
+parity, and puts the record into a small output queue. A record's partition
+end is set when its address is the last of a segment whose mask bit is set.
+``ec_valid`` and ``ec_data`` come straight from the output register.
+``ec_ready`` is the only input that drives logic without a flop: it enables
+the output register and pops the queue, because a sender with registered
+outputs must see the ready of the same cycle to move one record per cycle. The
+release moves from one bank to the next with no idle cycle.
+
+Super-block pipeline and decision time
+--------------------------------------
+
+.. list-table:: Cycle budget of one super-block at full rate
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+   * - Fill of a full super-block
+     - 2,048
+   * - Segment drain into the store
+     - 96 (a full-rate segment lasts 256)
+   * - Single pass, 8 lanes
+     - 48 plus the pipeline, about 60
+   * - Pair pass, 8 lanes
+     - 96 plus the pipeline, about 117
+   * - Decision, 8 lanes
+     - last drain 96 + single pass 60 + 7 pair passes of 117 = about 975
+   * - Decision, 6 lanes
+     - last drain 96 + 70 + 7 x 150 = about 1,220
+   * - Release of a full super-block
+     - 2,048
+
+The decision time runs from the close of a super-block to its boundary mask,
+and its limit is 2,048 cycles. Super-block k + 3 fills the bank of super-block
+k, which is free once release k has ended. With fill, decision and release each
+taking their budget, release k ends at 2,048 + D + 2,048 cycles after the
+start of k, and k + 3 wants the bank at 3 x 2,048, so the decision time D plus
+the release latency must stay below 2,048.
+
+Clocks, resets and test
+-----------------------
+
+.. list-table:: Clocks
+   :header-rows: 1
+
+   * - Clock
+     - Mode func
+     - Mode shift
+     - Setup uncertainty
+     - Hold uncertainty
+   * - ``clk_core``
+     - 0.909 ns
+     - 10 ns
+     - 30 ps
+     - 10 ps
+   * - ``clk_cfg``
+     - 5 ns
+     - 10 ns
+     - 150 ps
+     - 10 ps
+
+The two clocks are asynchronous. Mode ``func`` holds ``scan_en`` and
+``scan_mode`` at 0, and mode ``shift`` holds both at 1.
+
+Each reset pin is synchronized in its own domain by ``bsu_reset_sync``, which
+asserts at once and releases after two clock edges. Every other flop resets
+synchronously, because ASAP7's scan flops have no asynchronous reset. Each
+``bsu_clock_gate`` ORs its domain's synchronized reset into the gate enable,
+so every gated flop sees clock edges while its reset is asserted. With
+``scan_mode`` high the reset synchronizers pass their pins straight through.
+
+The handshake flops of the configuration crossing and the address, write-data
+and read-data holds have no reset. The holds are loaded through an enable mux
+and never through a gate that a reset opens, so a reset can't overwrite a
+value that the other domain is about to capture.
+
+Scan has eight chains. Chains 0 to 6 hold ``clk_core`` flops and chain 7 the
+``clk_cfg`` flops, so no chain mixes clocks. ASAP7's SDFH has only QN, so the
+chains invert. No chain ends on a synchronizer's first stage. Clock gates are
+``ICGx1_ASAP7_75t_R`` cells behind ``bsu_clock_gate``, with SE on
+``scan_en``, one for each lane, counter set, table pipeline, output stage and
+register group.
+
+Macro models
+------------
+
+The project has its own behavioural model of each macro, with the Liberty's
+pin names. A write replaces the word. The kit's Verilog models are not used,
+because they OR each write into the word and the regfile's has other ports.
+The SRAM models give unknown read data in a write cycle and hold their output
+when not enabled. The regfile model gives unknown read data when a read and a
+write of the same word meet in one cycle. The regfile's write mask is tied
+high, since whole words are written.
+
+Floorplan
+---------
+
+The outline is a rectangle 1.3 times as tall as it is wide. Utilization is
+cell and macro area over the core area less the keep-out, 52% at the
+floorplan on the synthesized netlist. The first synthesis sets the outline and
+RTL freeze fixes it.
+
+.. list-table:: Macros
+   :header-rows: 1
+
+   * - Macro
+     - Count
+     - Size (um)
+     - Area (um2)
+   * - ``fakeram7_2048x39``
+     - 6
+     - 20.33 x 166.60
+     - 20,322
+   * - ``fakeram_256x64``
+     - 6
+     - 16.72 x 42.00
+     - 4,213
+   * - ``fakeregfile_64x64``
+     - 8
+     - 8.36 x 28.00
+     - 1,873
+
+Every macro has its pins on its west edge on M4, so it is placed R0 or MY and
+never rotated. The six buffer strips stand along the north edge in three
+face-to-face pairs, bank 0 in the west and bank 2 in the east, the west macro
+of each pair MY and the east one R0. Each pair shares a pin channel of about
+12 um, where that bank's address, data and control registers sit, and the
+pairs stand back to back about 6 um apart. The strip band ends west of the
+keep-out. The 78-bit write bus runs from the intake along the south face of
+the strips.
+
+The south band holds, from west to east, the intake and code counts at the
+west pins, the eight regfiles beside the literal lanes, the estimator lanes
+with the six store macros below them, and the merge control, release and
+configuration logic in the south-east. The store macros stand in a row of
+three face-to-face pairs along the south edge, pair k holding macro k of both
+banks. No macro group in the south band is taller than 84 um, so 2 um halos
+and a write-bus channel of at least 5 um remain below the strips.
+
+Pins: the match-finder inputs on the west edge, the entropy-coder port on the
+east edge between about 20 um and 200 um from the south edge, and the
+configuration port, clocks, resets and scan on the south edge with
+``clk_core`` at its middle. The north edge has no pins. The 30 um by 30 um
+keep-out at the north-east corner gets a placement blockage and routing
+blockages on M1 to M9, and the grid stops short of it.
+
+The grid has M1 rails with ASAP7's M2 rails, M5 and M6 straps, and M8 and M9
+straps. The M9 straps are the block's VDD and VSS pins. Signals use M1 to M7.
+
+Manufacturability rules
+-----------------------
+
+.. list-table:: Rules
+   :header-rows: 1
+
+   * - Rule
+     - Applied by
+     - Reported from the routed database
+   * - One M7 track in four is reserved for chip nets
+     - M7 tracks only on the other three, and thin M7 blockages on the
+       reserved ones, counted from the die's west edge
+     - block shapes on reserved tracks, zero
+   * - Clock above the leaf level on M5 and M6
+     - layer range for non-leaf clock nets, M2 to M4 for leaf nets
+     - clock wiring off those layers, zero
+   * - One site of padding on each side of every flop and every cell with
+       six or more signal pins
+     - placement padding on the masters found by query
+     - listed instances without padding, zero
+
+Budgets
+-------
+
+At SS the core period is 909 ps. Less 30 ps of uncertainty, about 80 ps of
+clock-to-output for an LVT scan flop, 25 ps of setup, 5% derate on the data
+path and about 15 ps of derate on unshared clock branches, about 725 ps of
+logic and wire remain, roughly 24 gate levels. SRAM clock-to-output is 218 ps
+and setup 50 ps in their typical-only views, 240 and 55 ps after the 10%
+derate, so every macro output is registered before it is used. Match-finder
+inputs keep about 500 ps inside the block and entropy-coder outputs about 430
+ps. Port registers must be clocked within 30 ps of the mean arrival.
