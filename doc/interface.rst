@@ -160,8 +160,12 @@ next sequence. ``mf_last`` ends the stream and must come with a sequence, so
 trailing literals travel with a last sequence whose match length is 0.
 
 The first beat after a core reset, and the first after a beat with
-``mf_last``, starts a stream. The format in CONTROL at that beat holds for the
-whole stream.
+``mf_last``, starts a stream, even when it carries literals only. The format
+in CONTROL at that beat holds for the whole stream. The count of pending
+literal bytes is cleared after a beat with ``mf_last``.
+
+In Deflate the repeat code is stored as received and not used. In Zstandard
+an offset of 0 with repeat code 0 is legal (offset value 3, code 1).
 
 At full rate the block takes one beat per cycle with a sequence and four
 literal bytes, except in the stalls that the specification lists (section
@@ -171,7 +175,9 @@ Protocol errors
 ---------------
 
 Each accepted beat with one or more of the following adds one to
-PROTOCOL_ERRORS. The beat is processed all the same, as stated.
+PROTOCOL_ERRORS. The beat is processed all the same, as stated. A sequence
+with match length 0 has no codes, so of the match-length and offset rules
+only the 114,689-byte rule applies to it.
 
 .. list-table::
    :header-rows: 1
@@ -335,6 +341,10 @@ Requests that meet
    * - MERGE_MARGIN written while a decision runs
      - that decision keeps the margin it latched at its start; the next one
        uses the new value
+   * - MERGE_MARGIN written between a super-block's close and the start of
+       its decision (its last drain, at most about 100 cycles, or longer
+       while the decision before it runs)
+     - the order is free: the super-block may be decided with either value
    * - a counter read in a cycle in which it counts
      - the value before that cycle's count
    * - counter clear in a cycle in which a counter counts
