@@ -1,0 +1,33 @@
+include = "signoff/bsu.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/bsu/1_synth.v"
+odb = "build/bsu/6_final.odb"
+gds = "build/bsu/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/bsu_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/bsu_shift.sdc"]
+
+[[macro]]
+name = "fakeram7_2048x39"
+model = ["tb/macros/fakeram7_2048x39.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/macros/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["tb/macros/fakeregfile_64x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement"
