@@ -235,7 +235,8 @@ once, in one core cycle. A write takes effect in that cycle, and a read
 returns the register's value in that cycle, before any count made in the same
 cycle. Address, write data and read data are held in registers without reset
 while they cross, so they stay stable for the whole handshake. An access takes
-about 2 clk_cfg cycles plus 4 clk_core cycles from ``cfg_req`` to ``cfg_ack``.
+about 5 clk_cfg cycles plus 4 clk_core cycles from ``cfg_req`` to ``cfg_ack``
+(25 to 40 ns with the clocks of the specification).
 
 Registers
 ---------
@@ -405,6 +406,10 @@ performed whole or not at all: if the core has already seen the request, the
 access is done; otherwise it is dropped. The port takes a new request only
 after the core's acknowledge of the old one has fallen, so no stale
 acknowledge completes the next access.
+
+A reset pin is asynchronous, so its assertion takes effect at the first rising
+edge of its clock after it falls. A transfer on that edge still completes, and
+none completes after it.
 
 No port accepts a transfer while the logic behind it is in reset:
 ``mf_ready`` and ``ec_valid`` are low during a core reset and the table clear

@@ -1,9 +1,10 @@
-// Release: reads the decided banks in order, one record per cycle, and sends
-// each record to the entropy coder with its partition-end and parity-error
-// bits. We issue a read whenever the queue has room for everything in
-// flight, so the three-cycle buffer read costs no throughput, and take the
-// next bank in the cycle of the current bank's last read. ec_ready is used
-// without a flop: it opens the output stage gate and pops the queue.
+// The release reads the decided banks in order, one record per cycle, and
+// sends each record to the entropy coder with its partition-end and
+// parity-error bits. We issue a read whenever the queue has room for all
+// reads in flight, so the three-cycle buffer read costs no throughput, and
+// take the next bank in the cycle of the current bank's last read. ec_ready is
+// used without a flop, because it opens the output stage gate and pops the
+// queue in its own cycle.
 module bsu_release (
   input  logic        clk,
   input  logic        rst,
@@ -189,6 +190,8 @@ module bsu_release (
   end
 
   // Events
+  // Events leave a cycle after the transfer, which keeps ec_ready out of the
+  // counters in the registers.
   assign transfer = ec_valid && ec_ready;
 
   always_ff @(posedge clk) begin

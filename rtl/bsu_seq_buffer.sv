@@ -1,10 +1,10 @@
-// Sequence buffer: three banks of 2,048 records, each bank two 2048x39 macros
-// (word 0 and word 1 of a record). Banks rotate 0, 1, 2 through FILL, DECIDE
-// and RELEASE in the order they closed, and each keeps its segment ends and,
-// once decided, its boundary mask. The release takes the oldest decided bank
-// with rel_take, reads it through rd_*, and we free the bank once its last
-// read has passed the macro. Every macro input and output is registered in
-// the bank's own pin channel, so rd_data is valid three cycles after rd_valid.
+// The sequence buffer holds three banks of 2,048 records, each bank being two
+// 2048x39 macros for word 0 and word 1 of a record. Banks rotate 0, 1, 2
+// through FILL, DECIDE and RELEASE and keep their segment ends and, once
+// decided, their boundary mask. The release takes the oldest decided bank with
+// rel_take and reads it through rd_*, and we free the bank once its last read
+// has passed the macros. Macro inputs and outputs are registered in the bank's
+// pin channel, so rd_data is valid three cycles after rd_valid.
 module bsu_seq_buffer (
   input  logic        clk,
   input  logic        rst,
@@ -45,7 +45,7 @@ module bsu_seq_buffer (
   localparam logic [1:0] DECIDE  = 2'd2;
   localparam logic [1:0] RELEASE = 2'd3;
 
-  logic [1:0] bank_state [3];
+  logic [2:0][1:0] bank_state;
   logic [2:0] bank_reading;
   logic [1:0] fill_ptr;
   logic [1:0] decide_ptr;
@@ -112,6 +112,8 @@ module bsu_seq_buffer (
           bank_state[b] <= FREE;
         end
 
+        // A taken bank stays in RELEASE until its last read, so we mark it to
+        // keep rel_valid from offering it a second time
         if (take_hit[b]) begin
           bank_reading[b] <= 1'b1;
         end else if (last_read[b]) begin
