@@ -11,7 +11,7 @@ module bsu_est_lane
   output logic [27:0] out_cost,
   output logic [15:0] out_count,
   output logic        out_nonzero,
-  output logic [1:0]  out_alphabet
+  output logic [3:0]  out_alphabet_select
 );
 
   logic gated_clk;
@@ -50,10 +50,10 @@ module bsu_est_lane
     product_high <= log_count * log_value[11:8];
   end
 
-  // Cost
+  // Cost, with the alphabet decoded for the masks behind the lane
   always_ff @(posedge gated_clk) begin
     out_count <= product_count;
-    out_alphabet <= product_alphabet;
+    out_alphabet_select <= 4'b0001 << product_alphabet;
     out_nonzero <= |product_count;
     out_cost <= 28'(product_low) + {4'd0, product_middle, 4'd0} + {product_high, 8'd0};
   end

@@ -93,8 +93,12 @@ module bsu_estimator
 
   if (STREAM_LANES == 4) begin : g_direct
     always_ff @(posedge gated_clk) begin
-      lane_count <= word_symbol;
-      lane_alphabet <= word_alphabet;
+      for (int s = 0; s < 2; s++) begin
+        for (int k = 0; k < 4; k++) begin
+          lane_count[s][k] <= word_symbol[s][k];
+          lane_alphabet[s][k] <= word_alphabet[s][k];
+        end
+      end
     end
 
     always_ff @(posedge clk) begin
@@ -153,7 +157,7 @@ module bsu_estimator
       end
     end
 
-    always_ff @(posedge clk) begin
+    always @(posedge clk) begin
       if (!rst) begin
         assert (!(est_valid && held_count == 2'd3));
       end
@@ -164,69 +168,87 @@ module bsu_estimator
   logic [27:0] cost [2][STREAM_LANES];
   logic [15:0] count [2][STREAM_LANES];
   logic        nonzero [2][STREAM_LANES];
-  logic [1:0]  alphabet [2][STREAM_LANES];
+  logic [3:0]  alphabet_select [2][STREAM_LANES];
 
   for (genvar s = 0; s < 2; s++) begin : g_stream
     for (genvar k = 0; k < STREAM_LANES; k++) begin : g_lane
       bsu_est_lane u_lane (
-        .clk          (clk),
-        .rst          (rst),
-        .scan_en      (scan_en),
-        .enable       (active | est_start),
-        .in_count     (lane_count[s][k]),
-        .in_alphabet  (lane_alphabet[s][k]),
-        .out_cost     (cost[s][k]),
-        .out_count    (count[s][k]),
-        .out_nonzero  (nonzero[s][k]),
-        .out_alphabet (alphabet[s][k])
+        .clk                 (clk),
+        .rst                 (rst),
+        .scan_en             (scan_en),
+        .enable              (active | est_start),
+        .in_count            (lane_count[s][k]),
+        .in_alphabet         (lane_alphabet[s][k]),
+        .out_cost            (cost[s][k]),
+        .out_count           (count[s][k]),
+        .out_nonzero         (nonzero[s][k]),
+        .out_alphabet_select (alphabet_select[s][k])
       );
     end
   end
 
-  logic       costed_valid [LANE_LATENCY];
-  logic [3:0] costed_done [LANE_LATENCY];
+  // Valid and tokens alongside the lanes
+  logic [LANE_LATENCY-1:0]   lane_valid_delay;
+  logic [4*LANE_LATENCY-1:0] lane_done_delay;
+  logic                      costed_valid;
+  logic [3:0]                costed_done;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      costed_valid <= '{default: 1'b0};
-      costed_done <= '{default: 4'd0};
+      lane_valid_delay <= '0;
+      lane_done_delay <= '0;
     end else begin
-      costed_valid[0] <= lane_valid;
-      costed_done[0] <= lane_done;
-      for (int stage = 1; stage < LANE_LATENCY; stage++) begin
-        costed_valid[stage] <= costed_valid[stage-1];
-        costed_done[stage] <= costed_done[stage-1];
-      end
+      lane_valid_delay <= {lane_valid_delay[LANE_LATENCY-2:0], lane_valid};
+      lane_done_delay <= {lane_done_delay[4*LANE_LATENCY-5:0], lane_done};
     end
   end
 
-  // Per-alphabet sums of each histogram. A single pass adds both streams into
-  // histogram 0. The operands are masked and summed in one expression each,
-  // so that synthesis builds adder trees rather than a chain of adds.
-  logic [27:0] lane_cost [2][4][8];
-  logic [15:0] lane_total [2][4][8];
-  logic        lane_nonzero [2][4][8];
-  logic [30:0] cost_sum [2][4];
-  logic [18:0] count_sum [2][4];
-  logic [3:0]  nonzero_sum [2][4];
-  logic        sum_valid;
-  logic [3:0]  sum_done;
+  assign costed_valid = lane_valid_delay[LANE_LATENCY-1];
+  assign costed_done = lane_done_delay[4*LANE_LATENCY-1 -: 4];
+
+  // Alphabets are contiguous in word order, and the symbols of one cycle
+  // belong to at most two of them: the open one and the one after it. Each
+  // histogram therefore keeps two running sums, and the token of an alphabet's
+  // last word closes the open sum and makes the next one open.
+  logic [3:0] open_select;
+  logic [3:0] next_select;
+
+  assign next_select = {open_select[2:0], 1'b0};
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      open_select <= 4'b0001;
+    end else if (est_start) begin
+      open_select <= est_format ? 4'b0100 : 4'b0001;
+    end else if (|(costed_done & open_select)) begin
+      open_select <= next_select;
+    end
+  end
+
+  // Open and next sums of each stream. The operands are masked and summed in
+  // one expression each, so that synthesis builds adder trees rather than a
+  // chain of adds.
+  logic [27:0] lane_cost [2][2][4];
+  logic [15:0] lane_total [2][2][4];
+  logic        lane_nonzero [2][2][4];
+  logic [29:0] stream_cost [2][2];
+  logic [17:0] stream_count [2][2];
+  logic [2:0]  stream_nonzero [2][2];
+  logic        stream_valid;
+  logic        stream_done;
 
   always_comb begin
-    for (int h = 0; h < 2; h++) begin
-      for (int a = 0; a < 4; a++) begin
-        for (int lane = 0; lane < 8; lane++) begin
-          lane_cost[h][a][lane] = '0;
-          lane_total[h][a][lane] = '0;
-          lane_nonzero[h][a][lane] = 1'b0;
-        end
-        for (int s = 0; s < 2; s++) begin
-          for (int k = 0; k < STREAM_LANES; k++) begin
-            if (alphabet[s][k] == 2'(a) && (h == 0 ? s == 0 || !pair : s == 1 && pair)) begin
-              lane_cost[h][a][4*s+k] = cost[s][k];
-              lane_total[h][a][4*s+k] = count[s][k];
-              lane_nonzero[h][a][4*s+k] = nonzero[s][k];
-            end
+    for (int s = 0; s < 2; s++) begin
+      for (int part = 0; part < 2; part++) begin
+        for (int k = 0; k < 4; k++) begin
+          lane_cost[s][part][k] = '0;
+          lane_total[s][part][k] = '0;
+          lane_nonzero[s][part][k] = 1'b0;
+          if (k < STREAM_LANES
+              && |(alphabet_select[s][k % STREAM_LANES] & (part == 0 ? open_select : next_select))) begin
+            lane_cost[s][part][k] = cost[s][k % STREAM_LANES];
+            lane_total[s][part][k] = count[s][k % STREAM_LANES];
+            lane_nonzero[s][part][k] = nonzero[s][k % STREAM_LANES];
           end
         end
       end
@@ -234,102 +256,111 @@ module bsu_estimator
   end
 
   always_ff @(posedge gated_clk) begin
-    for (int h = 0; h < 2; h++) begin
-      for (int a = 0; a < 4; a++) begin
-        cost_sum[h][a] <= 31'(lane_cost[h][a][0]) + 31'(lane_cost[h][a][1]) + 31'(lane_cost[h][a][2])
-                        + 31'(lane_cost[h][a][3]) + 31'(lane_cost[h][a][4]) + 31'(lane_cost[h][a][5])
-                        + 31'(lane_cost[h][a][6]) + 31'(lane_cost[h][a][7]);
-        count_sum[h][a] <= 19'(lane_total[h][a][0]) + 19'(lane_total[h][a][1]) + 19'(lane_total[h][a][2])
-                         + 19'(lane_total[h][a][3]) + 19'(lane_total[h][a][4]) + 19'(lane_total[h][a][5])
-                         + 19'(lane_total[h][a][6]) + 19'(lane_total[h][a][7]);
-        nonzero_sum[h][a] <= 4'(lane_nonzero[h][a][0]) + 4'(lane_nonzero[h][a][1]) + 4'(lane_nonzero[h][a][2])
-                           + 4'(lane_nonzero[h][a][3]) + 4'(lane_nonzero[h][a][4]) + 4'(lane_nonzero[h][a][5])
-                           + 4'(lane_nonzero[h][a][6]) + 4'(lane_nonzero[h][a][7]);
+    for (int s = 0; s < 2; s++) begin
+      for (int part = 0; part < 2; part++) begin
+        stream_cost[s][part] <= 30'(lane_cost[s][part][0]) + 30'(lane_cost[s][part][1])
+                              + 30'(lane_cost[s][part][2]) + 30'(lane_cost[s][part][3]);
+        stream_count[s][part] <= 18'(lane_total[s][part][0]) + 18'(lane_total[s][part][1])
+                               + 18'(lane_total[s][part][2]) + 18'(lane_total[s][part][3]);
+        stream_nonzero[s][part] <= 3'(lane_nonzero[s][part][0]) + 3'(lane_nonzero[s][part][1])
+                                 + 3'(lane_nonzero[s][part][2]) + 3'(lane_nonzero[s][part][3]);
       end
+    end
+  end
+
+  // Open and next sums of each histogram. A single pass adds both streams
+  // into histogram 0.
+  logic [30:0] cost_sum [2][2];
+  logic [18:0] count_sum [2][2];
+  logic [3:0]  nonzero_sum [2][2];
+  logic        sum_valid;
+  logic        sum_done;
+
+  always_ff @(posedge gated_clk) begin
+    for (int part = 0; part < 2; part++) begin
+      cost_sum[0][part] <= 31'(stream_cost[0][part]) + (pair ? 31'd0 : 31'(stream_cost[1][part]));
+      count_sum[0][part] <= 19'(stream_count[0][part]) + (pair ? 19'd0 : 19'(stream_count[1][part]));
+      nonzero_sum[0][part] <= 4'(stream_nonzero[0][part]) + (pair ? 4'd0 : 4'(stream_nonzero[1][part]));
+      cost_sum[1][part] <= pair ? 31'(stream_cost[1][part]) : 31'd0;
+      count_sum[1][part] <= pair ? 19'(stream_count[1][part]) : 19'd0;
+      nonzero_sum[1][part] <= pair ? 4'(stream_nonzero[1][part]) : 4'd0;
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
+      stream_valid <= 1'b0;
+      stream_done <= 1'b0;
       sum_valid <= 1'b0;
-      sum_done <= '0;
+      sum_done <= 1'b0;
     end else begin
-      sum_valid <= costed_valid[LANE_LATENCY-1];
-      sum_done <= costed_done[LANE_LATENCY-1];
+      stream_valid <= costed_valid;
+      stream_done <= |(costed_done & open_select);
+      sum_valid <= stream_valid;
+      sum_done <= stream_done;
     end
   end
 
-  // Alphabet accumulators. Deflate's end-of-block symbol, of count 1 and
-  // cost F(1) = 0, is preset into its first alphabet.
-  logic [37:0] total_cost [2][4];
-  logic [24:0] total_count [2][4];
-  logic [8:0]  total_nonzero [2][4];
-  logic [3:0]  total_done;
+  // Running sums. Deflate's end-of-block symbol, of count 1 and cost
+  // F(1) = 0, is preset into its first alphabet.
+  logic [37:0] open_cost [2];
+  logic [24:0] open_count [2];
+  logic [8:0]  open_nonzero [2];
+  logic [37:0] next_cost [2];
+  logic [24:0] next_count [2];
+  logic [8:0]  next_nonzero [2];
+  logic [37:0] closed_cost [2];
+  logic [24:0] closed_count [2];
+  logic [8:0]  closed_nonzero [2];
 
   always_ff @(posedge gated_clk) begin
     for (int h = 0; h < 2; h++) begin
-      for (int a = 0; a < 4; a++) begin
-        if (est_start) begin
-          total_cost[h][a] <= '0;
-          total_count[h][a] <= 25'(est_format && a == 2);
-          total_nonzero[h][a] <= 9'(est_format && a == 2);
-        end else if (sum_valid) begin
-          total_cost[h][a] <= total_cost[h][a] + 38'(cost_sum[h][a]);
-          total_count[h][a] <= total_count[h][a] + 25'(count_sum[h][a]);
-          total_nonzero[h][a] <= total_nonzero[h][a] + 9'(nonzero_sum[h][a]);
-        end
+      if (est_start) begin
+        open_cost[h] <= '0;
+        open_count[h] <= 25'(est_format);
+        open_nonzero[h] <= 9'(est_format);
+        next_cost[h] <= '0;
+        next_count[h] <= '0;
+        next_nonzero[h] <= '0;
+      end else if (sum_valid && sum_done) begin
+        closed_cost[h] <= open_cost[h] + 38'(cost_sum[h][0]);
+        closed_count[h] <= open_count[h] + 25'(count_sum[h][0]);
+        closed_nonzero[h] <= open_nonzero[h] + 9'(nonzero_sum[h][0]);
+        open_cost[h] <= next_cost[h] + 38'(cost_sum[h][1]);
+        open_count[h] <= next_count[h] + 25'(count_sum[h][1]);
+        open_nonzero[h] <= next_nonzero[h] + 9'(nonzero_sum[h][1]);
+        next_cost[h] <= '0;
+        next_count[h] <= '0;
+        next_nonzero[h] <= '0;
+      end else if (sum_valid) begin
+        open_cost[h] <= open_cost[h] + 38'(cost_sum[h][0]);
+        open_count[h] <= open_count[h] + 25'(count_sum[h][0]);
+        open_nonzero[h] <= open_nonzero[h] + 9'(nonzero_sum[h][0]);
+        next_cost[h] <= next_cost[h] + 38'(cost_sum[h][1]);
+        next_count[h] <= next_count[h] + 25'(count_sum[h][1]);
+        next_nonzero[h] <= next_nonzero[h] + 9'(nonzero_sum[h][1]);
       end
     end
   end
+
+  // Closed alphabets go to the F(N) unit, histogram 0 first
+  logic [1:0] closed_alphabet;
+  logic       closed_valid;
+  logic       second_valid;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      total_done <= '0;
+      closed_alphabet <= '0;
+      closed_valid <= 1'b0;
+      second_valid <= 1'b0;
     end else begin
-      total_done <= sum_valid ? sum_done : 4'd0;
-    end
-  end
-
-  // Term selection. Term j of histogram h is bit 2 j + h, and Deflate has
-  // terms 2 and 3 only.
-  logic [7:0] pending;
-  logic [7:0] arrived;
-  logic [7:0] candidates;
-  logic [7:0] chosen;
-  logic       issue_valid;
-  logic [1:0] issue_term;
-  logic       issue_histogram;
-  logic       issue_last;
-
-  always_comb begin
-    arrived = '0;
-    for (int j = 0; j < 4; j++) begin
-      if (!format || j >= 2) begin
-        arrived[2*j] = total_done[j];
-        arrived[2*j+1] = total_done[j] & pair;
+      if (est_start) begin
+        closed_alphabet <= est_format ? ALPHABET_MATCH_LENGTH : ALPHABET_LITERAL;
+      end else if (closed_valid) begin
+        closed_alphabet <= closed_alphabet + 2'd1;
       end
-    end
-    candidates = pending | arrived;
-    chosen = candidates & (~candidates + 8'd1);
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst || est_start) begin
-      pending <= '0;
-      issue_valid <= 1'b0;
-      issue_term <= '0;
-      issue_histogram <= 1'b0;
-      issue_last <= 1'b0;
-    end else begin
-      pending <= candidates & ~chosen;
-      issue_valid <= |candidates;
-      for (int bit_index = 0; bit_index < 8; bit_index++) begin
-        if (chosen[bit_index]) begin
-          issue_term <= 2'(bit_index / 2);
-          issue_histogram <= 1'(bit_index % 2);
-        end
-      end
-      issue_last <= chosen[7] | (chosen[6] & ~pair);
+      closed_valid <= sum_valid && sum_done;
+      second_valid <= closed_valid && pair;
     end
   end
 
@@ -341,13 +372,17 @@ module bsu_estimator
   logic        term_valid;
   logic        term_histogram;
   logic        term_last;
+  logic [1:0]  term_alphabet;
+
+  // The alphabet counter has already moved on when the second term issues
+  assign term_alphabet = second_valid ? closed_alphabet - 2'd1 : closed_alphabet;
 
   always_ff @(posedge gated_clk) begin
-    term_count <= total_count[issue_histogram][issue_term];
-    term_cost <= total_cost[issue_histogram][issue_term];
-    term_nonzero <= total_nonzero[issue_histogram][issue_term];
-    term_literal <= issue_term == 2'd0 || (format && issue_term == 2'd2);
-    term_histogram <= issue_histogram;
+    term_count <= closed_count[second_valid];
+    term_cost <= closed_cost[second_valid];
+    term_nonzero <= closed_nonzero[second_valid];
+    term_literal <= term_alphabet == ALPHABET_LITERAL || (format && term_alphabet == ALPHABET_MATCH_LENGTH);
+    term_histogram <= second_valid;
   end
 
   always_ff @(posedge clk) begin
@@ -355,38 +390,38 @@ module bsu_estimator
       term_valid <= 1'b0;
       term_last <= 1'b0;
     end else begin
-      term_valid <= issue_valid;
-      term_last <= issue_valid & issue_last;
+      term_valid <= closed_valid | second_valid;
+      term_last <= term_alphabet == ALPHABET_OFFSET && (second_valid || (closed_valid && !pair));
     end
   end
 
   // Header and logarithm of N
-  logic [14:0] header_fixed;
-  logic [39:0] header_symbols;
+  logic [19:0] header_symbols;
+  logic [19:0] log_header;
   logic [12:0] log_total;
   logic [24:0] log_count;
-  logic [39:0] log_offset;
+  logic [37:0] log_cost;
   logic        log_valid;
   logic        log_histogram;
   logic        log_last;
 
+  // H1 is 1,024 for Zstandard literals and 1,280 for every other alphabet
   always_comb begin
-    if (format) begin
-      header_fixed = term_literal ? HEADER_DEFLATE_LITERAL : HEADER_DEFLATE_DISTANCE;
-    end else begin
-      header_fixed = term_literal ? HEADER_ZSTD_LITERAL : HEADER_ZSTD_CODE;
-    end
-    // H1 is 1,024 for Zstandard literals and 1,280 for every other alphabet
-    header_symbols = {21'd0, term_nonzero, 10'd0};
+    header_symbols = {1'b0, term_nonzero, 10'd0};
     if (format || !term_literal) begin
-      header_symbols = header_symbols + {23'd0, term_nonzero, 8'd0};
+      header_symbols = header_symbols + {3'd0, term_nonzero, 8'd0};
     end
   end
 
   always_ff @(posedge gated_clk) begin
+    if (format) begin
+      log_header <= (term_literal ? 20'(HEADER_DEFLATE_LITERAL) : 20'(HEADER_DEFLATE_DISTANCE)) + header_symbols;
+    end else begin
+      log_header <= (term_literal ? 20'(HEADER_ZSTD_LITERAL) : 20'(HEADER_ZSTD_CODE)) + header_symbols;
+    end
     log_total <= fixed_log2(term_count);
     log_count <= term_count;
-    log_offset <= 40'(header_fixed) + header_symbols - 40'(term_cost);
+    log_cost <= term_cost;
     log_histogram <= term_histogram;
   end
 
@@ -400,7 +435,7 @@ module bsu_estimator
     end
   end
 
-  // F(N) partial products on the nibbles of L(N)
+  // F(N) partial products on the nibbles of L(N), and the rest of the term
   logic [28:0] partial [4];
   logic [39:0] partial_offset;
   logic        partial_valid;
@@ -412,7 +447,7 @@ module bsu_estimator
     partial[1] <= log_count * log_total[7:4];
     partial[2] <= log_count * log_total[11:8];
     partial[3] <= log_total[12] ? 29'(log_count) : 29'd0;
-    partial_offset <= log_offset;
+    partial_offset <= 40'(log_header) - 40'(log_cost);
     partial_histogram <= log_histogram;
   end
 
@@ -426,6 +461,29 @@ module bsu_estimator
     end
   end
 
+  // F(N), which fits 38 bits
+  logic [37:0] product;
+  logic [39:0] product_offset;
+  logic        product_valid;
+  logic        product_histogram;
+  logic        product_last;
+
+  always_ff @(posedge gated_clk) begin
+    product <= 38'(partial[0]) + 38'({partial[1], 4'd0}) + 38'({partial[2], 8'd0}) + 38'({partial[3], 12'd0});
+    product_offset <= partial_offset;
+    product_histogram <= partial_histogram;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      product_valid <= 1'b0;
+      product_last <= 1'b0;
+    end else begin
+      product_valid <= partial_valid;
+      product_last <= partial_last;
+    end
+  end
+
   // Term price F(N) - sum F(h) + H0 + H1 nz
   logic [39:0] term_price;
   logic        price_valid;
@@ -433,9 +491,8 @@ module bsu_estimator
   logic        price_last;
 
   always_ff @(posedge gated_clk) begin
-    term_price <= 40'(partial[0]) + 40'({partial[1], 4'd0}) + 40'({partial[2], 8'd0})
-                + 40'({partial[3], 12'd0}) + partial_offset;
-    price_histogram <= partial_histogram;
+    term_price <= 40'(product) + product_offset;
+    price_histogram <= product_histogram;
   end
 
   always_ff @(posedge clk) begin
@@ -443,8 +500,8 @@ module bsu_estimator
       price_valid <= 1'b0;
       price_last <= 1'b0;
     end else begin
-      price_valid <= partial_valid;
-      price_last <= partial_last;
+      price_valid <= product_valid;
+      price_last <= product_last;
     end
   end
 

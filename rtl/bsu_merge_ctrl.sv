@@ -77,6 +77,7 @@ module bsu_merge_ctrl
   // Decision state
   logic [31:0] margin;
   logic [39:0] group_price;
+  logic [42:0] threshold;
   logic [42:0] unmerged_price;
   logic [39:0] merged_price;
   logic [39:0] segment_price;
@@ -176,20 +177,17 @@ module bsu_merge_ctrl
       margin <= dec_margin;
     end
 
+    // P(G) plus the margin is ready long before the pass ends
+    threshold <= 43'(group_price) + 43'($signed(margin));
+
     if (est_price_valid) begin
-      unmerged_price <= 43'(group_price) + 43'(est_price1) + 43'($signed(margin));
+      unmerged_price <= threshold + 43'(est_price1);
       merged_price <= est_price0;
       segment_price <= est_price1;
     end
 
     if (state == COMPARE) begin
-      if (!est_pair) begin
-        group_price <= merged_price;
-      end else if (merge) begin
-        group_price <= merged_price;
-      end else begin
-        group_price <= segment_price;
-      end
+      group_price <= !est_pair || merge ? merged_price : segment_price;
     end
   end
 
@@ -280,22 +278,22 @@ module bsu_merge_ctrl
   assign pass_write_slot = group;
 
   // Read data returns two cycles after its request
-  logic       return0_valid [2];
-  logic       return1_valid [2];
-  logic [6:0] return1_word [2];
+  logic [1:0] return0_valid;
+  logic [1:0] return1_valid;
+  logic [6:0] issued1_word;
+  logic [6:0] return1_word;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      return0_valid <= '{default: 1'b0};
-      return1_valid <= '{default: 1'b0};
-      return1_word <= '{default: 7'd0};
+      return0_valid <= '0;
+      return1_valid <= '0;
+      issued1_word <= '0;
+      return1_word <= '0;
     end else begin
-      return0_valid[0] <= pass_read0_valid;
-      return1_valid[0] <= pass_read1_valid;
-      return1_word[0] <= pass_read1_word;
-      return0_valid[1] <= return0_valid[0];
-      return1_valid[1] <= return1_valid[0];
-      return1_word[1] <= return1_word[0];
+      return0_valid <= {return0_valid[0], pass_read0_valid};
+      return1_valid <= {return1_valid[0], pass_read1_valid};
+      issued1_word <= pass_read1_word;
+      return1_word <= issued1_word;
     end
   end
 
@@ -309,7 +307,7 @@ module bsu_merge_ctrl
     for (int k = 0; k < 4; k++) begin
       count_sum[k] = 17'(group_word[16*k +: 16]) + 17'(pass_read1_data[16*k +: 16]);
     end
-    if (return1_word[1] == 7'(SUMMARY_WORD)) begin
+    if (return1_word == 7'(SUMMARY_WORD)) begin
       merged_word[15:0] = group_word[15:0] + pass_read1_data[15:0];
       merged_word[39:16] = group_word[39:16] + pass_read1_data[39:16];
       merged_word[63:40] = group_word[63:40] + pass_read1_data[63:40];
@@ -330,15 +328,15 @@ module bsu_merge_ctrl
 
     if (est_pair) begin
       est_data0 <= merged_word;
-      est_word0 <= return1_word[1];
+      est_word0 <= return1_word;
     end else begin
       est_data0 <= pass_read0_data;
-      est_word0 <= {return1_word[1][6:1], 1'b0};
+      est_word0 <= {return1_word[6:1], 1'b0};
     end
     est_data1 <= pass_read1_data;
-    est_word1 <= return1_word[1];
+    est_word1 <= return1_word;
 
-    if (est_pair && return1_valid[1] && return1_word[1] == 7'(SUMMARY_WORD)) begin
+    if (est_pair && return1_valid[1] && return1_word == 7'(SUMMARY_WORD)) begin
       merged_input_bytes <= merged_word[39:16];
     end
   end
@@ -384,7 +382,7 @@ module bsu_merge_ctrl
 
   assign pass_write_data = queue[queue_head];
 
-  always_ff @(posedge clk) begin
+  always @(posedge clk) begin
     if (!rst) begin
       assert (!(pass_write_valid && queue_count == 2'd0));
       assert (!(stream_merged && !pass_write_valid && queue_count == 2'd2));

@@ -1,10 +1,8 @@
 // Shared constants and arithmetic of the decision engine
 package bsu_pkg;
 
-  // Segment store slot layout
-  localparam int unsigned SLOT_WORDS = 96;
+  // Summary word of a store slot
   localparam int unsigned SUMMARY_WORD = 95;
-  localparam int unsigned STORE_MACROS = 3;
 
   // Zstandard block limit in input bytes
   localparam int unsigned ZSTD_BLOCK_BYTES = 131072;

@@ -191,7 +191,7 @@ module bsu_seg_store
   assign pass_read1_data = read_data[read1_source[1]];
 
   // No macro may see two accesses in one cycle
-  always_ff @(posedge clk) begin
+  always @(posedge clk) begin
     if (!rst) begin
       for (int index = 0; index < 6; index++) begin
         assert (at_most_one(hit[index]));
