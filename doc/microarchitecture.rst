@@ -132,6 +132,10 @@ Intake to merge control (decision)
      - bit s set when a partition ends after segment s, valid with
        ``dec_done``
 
+``dec_busy`` is high from the cycle after ``dec_start`` through the
+``dec_done`` cycle, so the next decision can start one cycle after
+``dec_done``. ``dec_mask`` holds until the next start.
+
 ``dec_done`` goes to the intake, which frees the store bank, to the sequence
 buffer, which marks the oldest DECIDE bank ready for release with its mask,
 and to the registers, which time the decision.
@@ -139,8 +143,14 @@ and to the registers, which time the decision.
 Release to the registers
 ------------------------
 
-The release reads the sequence buffer through ports of ``bsu_seq_buffer``
-that both units define together, and drives ``ec_valid`` and ``ec_data``.
+The release reads the sequence buffer through ports of ``bsu_seq_buffer``.
+``rel_valid`` offers the oldest decided bank that has not been taken, with its
+segment count, segment last addresses and mask, and ``rel_take`` takes it.
+Read data arrives three cycles after ``rd_valid``, and ``rd_last`` marks the
+bank's last read, at which the bank is freed. The release keeps a five-entry
+credit queue ahead of its output register, so its read issue never sees
+``ec_ready``. Events reach the registers one cycle after the transfer, and
+every count lands one cycle after its event.
 
 .. list-table::
    :header-rows: 1

@@ -405,7 +405,14 @@ in three different macros. With 8 lanes a pair pass moves one word per cycle
 and a single pass two words per cycle, from macros (2 t) mod 3 and (2 t + 1)
 mod 3. With 6 lanes a pair pass has an idle cycle in four, and then all three
 streams pause together, so the rotation holds in every active cycle. No store
-macro is ever accessed twice in one cycle. ``ESTIMATOR_LANES`` may be 6 or 8.
+macro is ever accessed twice in one cycle. The RTL uses L = 3, so the merged
+word g[w] is written in slot w + 5, a single pass takes slots 0 to 47 and a
+pair pass slots 0 to 100. At 6 lanes the three streams pause after single-pass
+slots 2, 5, 8 and so on, and after pair-pass slots 0, 3, 6 and so on. The
+single pass always runs, even for a super-block of one segment. The merge test
+is made in 43-bit signed arithmetic with the margin sign-extended, and the
+merged summary fields add without saturation (they cannot overflow, since a
+super-block holds fewer than 2^24 input bytes). ``ESTIMATOR_LANES`` may be 6 or 8.
 More lanes add no throughput, since a pair pass is bound by the three store
 accesses per word slot and a single pass by the two words a cycle that the
 three macros can give.
