@@ -1,6 +1,6 @@
 // Windermere-BSU block splitter: intake, histograms, decision, buffer, release
 module bsu #(
-  parameter int ESTIMATOR_LANES = 8
+  parameter int ESTIMATOR_LANES = 6
 ) (
   input  logic        clk_core,
   input  logic        clk_cfg,
