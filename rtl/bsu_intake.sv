@@ -74,28 +74,56 @@ module bsu_intake (
   localparam logic ZSTD    = 1'b0;
   localparam logic DEFLATE = 1'b1;
 
-  localparam int ZSTD_LL_BASE [36] = '{
-    0, 1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 11, 12, 13, 14, 15,
-    16, 18, 20, 22, 24, 28, 32, 40, 48,
-    64, 128, 256, 512, 1024, 2048, 4096, 8192, 16384, 32768, 65536
-  };
+  // Baselines of the codes
+  function automatic int zstd_ll_base(input int code);
+    if (code < 16) begin
+      zstd_ll_base = code;
+    end else if (code < 20) begin
+      zstd_ll_base = 16 + 2 * (code - 16);
+    end else if (code < 22) begin
+      zstd_ll_base = 24 + 4 * (code - 20);
+    end else if (code < 25) begin
+      zstd_ll_base = 32 + 8 * (code - 22);
+    end else begin
+      zstd_ll_base = 1 << (code - 19);
+    end
+  endfunction
 
-  localparam int ZSTD_ML_BASE [53] = '{
-    3, 4, 5, 6, 7, 8, 9, 10, 11, 12, 13, 14, 15, 16, 17, 18,
-    19, 20, 21, 22, 23, 24, 25, 26, 27, 28, 29, 30, 31, 32, 33, 34,
-    35, 37, 39, 41, 43, 47, 51, 59, 67, 83, 99,
-    131, 259, 515, 1027, 2051, 4099, 8195, 16387, 32771, 65539
-  };
+  function automatic int zstd_ml_base(input int code);
+    case (code)
+      32: zstd_ml_base = 35;
+      33: zstd_ml_base = 37;
+      34: zstd_ml_base = 39;
+      35: zstd_ml_base = 41;
+      36: zstd_ml_base = 43;
+      37: zstd_ml_base = 47;
+      38: zstd_ml_base = 51;
+      39: zstd_ml_base = 59;
+      40: zstd_ml_base = 67;
+      41: zstd_ml_base = 83;
+      42: zstd_ml_base = 99;
+      default: zstd_ml_base = code < 32 ? code + 3 : (1 << (code - 36)) + 3;
+    endcase
+  endfunction
 
-  localparam int DEFLATE_LENGTH_BASE [29] = '{
-    3, 4, 5, 6, 7, 8, 9, 10, 11, 13, 15, 17, 19, 23, 27, 31,
-    35, 43, 51, 59, 67, 83, 99, 115, 131, 163, 195, 227, 258
-  };
+  // Deflate length code n covers 3 + ((4 | m) << (h - 1)) for n = 4 h + m
+  function automatic int deflate_length_base(input int code);
+    if (code < 8) begin
+      deflate_length_base = code + 3;
+    end else if (code == 28) begin
+      deflate_length_base = 258;
+    end else begin
+      deflate_length_base = 3 + ((4 + code % 4) << (code / 4 - 1));
+    end
+  endfunction
 
-  localparam int DEFLATE_DISTANCE_BASE [30] = '{
-    1, 2, 3, 4, 5, 7, 9, 13, 17, 25, 33, 49, 65, 97, 129, 193,
-    257, 385, 513, 769, 1025, 1537, 2049, 3073, 4097, 6145, 8193, 12289, 16385, 24577
-  };
+  function automatic int deflate_distance_base(input int code);
+    if (code < 4) begin
+      deflate_distance_base = code + 1;
+    end else begin
+      deflate_distance_base = 1 + ((2 + code % 2) << (code / 2 - 1));
+    end
+  endfunction
 
   typedef struct packed {
     logic        format;
@@ -115,7 +143,7 @@ module bsu_intake (
     logic [36:0] reached;
     reached = '0;
     for (int i = 0; i < 36; i++) begin
-      reached[i] = value >= 17'(ZSTD_LL_BASE[i]);
+      reached[i] = value >= 17'(zstd_ll_base(i));
     end
     zstd_ll_code = '0;
     for (int i = 1; i < 36; i++) begin
@@ -129,7 +157,7 @@ module bsu_intake (
     logic [53:0] reached;
     reached = '0;
     for (int i = 0; i < 53; i++) begin
-      reached[i] = value >= 17'(ZSTD_ML_BASE[i]);
+      reached[i] = value >= 17'(zstd_ml_base(i));
     end
     zstd_ml_code = '0;
     for (int i = 1; i < 53; i++) begin
@@ -161,7 +189,7 @@ module bsu_intake (
     logic [29:0] reached;
     reached = '0;
     for (int i = 0; i < 29; i++) begin
-      reached[i] = value >= 17'(DEFLATE_LENGTH_BASE[i]);
+      reached[i] = value >= 17'(deflate_length_base(i));
     end
     deflate_length_code = '0;
     for (int i = 1; i < 29; i++) begin
@@ -175,7 +203,7 @@ module bsu_intake (
     logic [30:0] reached;
     reached = '0;
     for (int i = 0; i < 30; i++) begin
-      reached[i] = value >= 22'(DEFLATE_DISTANCE_BASE[i]);
+      reached[i] = value >= 22'(deflate_distance_base(i));
     end
     deflate_distance_code = '0;
     for (int i = 1; i < 30; i++) begin
@@ -279,6 +307,7 @@ module bsu_intake (
   logic        head_load;
   logic        fire;
   logic        clear_done;
+  logic        clear_ending;
 
   assign arrived      = port_valid && ready_taken;
   assign source_valid = held != 2'd0 || arrived;
@@ -304,7 +333,7 @@ module bsu_intake (
       mf_ready <= 1'b0;
     end else begin
       held     <= held_next;
-      mf_ready <= clear_done && held_next == 2'd0;
+      mf_ready <= (clear_done || clear_ending) && held_next == 2'd0;
     end
   end
 
@@ -381,7 +410,7 @@ module bsu_intake (
   logic [21:0] offset;
   logic [1:0]  repeat_code;
   logic [17:0] pair_bytes;
-  logic [14:0] low_sum;
+  logic [13:0] low_sum;
   logic [18:0] input_bytes;
   logic [18:0] literal_bytes;
   logic        close_seg;
@@ -398,7 +427,7 @@ module bsu_intake (
   assign offset         = head.seq[55:34];
   assign repeat_code    = head.seq[57:56];
   assign pair_bytes     = {4'(literal_length[16:14]) + 4'(match_length[16:14]) + 4'(head.pair_low[14]), head.pair_low[13:0]};
-  assign low_sum        = 15'(seg_bytes) + 15'(head.pair_low[13:0]);
+  assign low_sum        = seg_bytes + head.pair_low[13:0];
   assign input_bytes    = 19'(seg_bytes) + 19'(pair_bytes);
   assign literal_bytes  = 19'(seg_literals) + 19'(literal_length);
 
@@ -411,7 +440,8 @@ module bsu_intake (
 
   // Literal lane tagging
   // Lanes are ranked among the valid ones, so a gap in lit_valid still gives
-  // the stream order. The first own lanes belong to this sequence.
+  // the stream order. The first ll - pending lanes belong to this sequence.
+  logic [3:0]  head_lanes;
   logic [2:0]  lane_rank [4];
   logic [2:0]  valid_lanes;
   logic [19:0] own;
@@ -425,22 +455,24 @@ module bsu_intake (
   logic [17:0] pending_next;
   logic [18:0] pending_sum;
 
+  assign head_lanes = head.lit_valid;
+
   always_comb begin
     lane_rank[0] = 3'd0;
     for (int k = 1; k < 4; k++) begin
-      lane_rank[k] = lane_rank[k - 1] + 3'(head.lit_valid[k - 1]);
+      lane_rank[k] = lane_rank[k - 1] + 3'(head_lanes[k - 1]);
     end
   end
 
-  assign valid_lanes = lane_rank[3] + 3'(head.lit_valid[3]);
+  assign valid_lanes = lane_rank[3] + 3'(head_lanes[3]);
   assign own          = difference(literal_length, pending);
   assign own_negative = own[19];
   assign own_count    = own[18:0];
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
-      lane_this[k] = head.lit_valid[k] && (!has_seq || (!own_negative && own_count > 19'(lane_rank[k])));
-      lane_next[k] = head.lit_valid[k] && has_seq && !(!own_negative && own_count > 19'(lane_rank[k]));
+      lane_this[k] = head_lanes[k] && (!has_seq || (!own_negative && own_count > 19'(lane_rank[k])));
+      lane_next[k] = head_lanes[k] && has_seq && !(!own_negative && own_count > 19'(lane_rank[k]));
     end
   end
 
@@ -467,8 +499,8 @@ module bsu_intake (
   logic        beat_error;
   logic        contiguous;
 
-  assign contiguous = head.lit_valid == 4'b0000 || head.lit_valid == 4'b0001 || head.lit_valid == 4'b0011
-                   || head.lit_valid == 4'b0111 || head.lit_valid == 4'b1111;
+  assign contiguous = head_lanes == 4'b0000 || head_lanes == 4'b0001 || head_lanes == 4'b0011
+                   || head_lanes == 4'b0111 || head_lanes == 4'b1111;
 
   always_comb begin
     beat_error = !contiguous || (head.last && !has_seq);
@@ -526,7 +558,7 @@ module bsu_intake (
         sb_bank       <= sb_bank ^ close_sb;
       end else if (has_seq) begin
         seg_count     <= seg_count + 9'd1;
-        seg_bytes     <= low_sum[13:0];
+        seg_bytes     <= low_sum;
         seg_literals  <= literal_bytes[13:0];
       end
     end
@@ -601,9 +633,12 @@ module bsu_intake (
     end
   end
 
+  // The gate opens for any sequence in the head while the stage can move,
+  // which keeps the close test off the enable. Data loaded by a head that
+  // then stalls sits behind a cleared c_valid.
   bsu_clock_gate u_code_gate (
     .clk       (clk),
-    .enable    (c_load),
+    .enable    (head_valid && has_seq && en_cw),
     .reset     (rst),
     .scan_en   (scan_en),
     .gated_clk (c_clk)
@@ -780,6 +815,9 @@ module bsu_intake (
     end
   end
 
+  // Ready rises in the cycle of the last zero write, three cycles before a
+  // first byte can read its table
+  assign clear_ending    = clear_running && drain_index == 7'd63;
   assign lit_clear       = clear_running;
   assign lit_drain_read  = drain_running && !drain_index[6];
   assign lit_drain_table = job_table;
