@@ -83,6 +83,12 @@ Intake to segment store (drain)
      - the word, as in the specification (section Code counts and segment
        store)
 
+The first drain word is issued five cycles after the close is taken, and the
+96 words follow on consecutive cycles from flops. ``dec_start`` comes at the
+earliest in the cycle after word 95. ``sb_close`` comes in the cycle of the
+last ``rec_valid``, and ``inject_used`` is ``rec_valid`` with the arm set, so
+the registers clear the arm in that cycle.
+
 The segment store writes macro ``drain_word`` mod 3 of the bank at address 32
 ``drain_slot`` + ``drain_word`` / 3. The intake drains only into a bank that
 no decision is using.

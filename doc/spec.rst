@@ -191,7 +191,8 @@ order. The intake keeps the count of bytes received since the last sequence
 ``pending`` valid lanes belong to that sequence, and the lanes after them
 belong to the next sequence. When that difference is negative the beat's
 lanes all go to the next sequence, and when it exceeds the beat's valid lanes
-they all go to this one. Both cases are protocol errors. Each lane's byte is
+they all go to this one. Both cases are protocol errors, and ``pending`` then becomes the beat's
+valid lanes or zero. ``pending`` saturates at 2^18 - 1. Each lane's byte is
 tagged with the literal table of the segment it belongs to, so the byte after
 a segment-closing sequence goes to the other table on the same beat.
 
@@ -201,7 +202,8 @@ super-block closes after its eighth segment or after the sequence with
 ``mf_last``, which also closes its segment. Every segment holds at least one
 sequence, and a super-block at most 2,048.
 
-The format (CONTROL.format) is latched at the first beat of each stream, that
+The format (CONTROL.format) is sampled at the edge on which the first beat
+of each stream moves, that
 is the first beat after a core reset or after a beat with ``mf_last``. It is
 carried with the bank and decides the codes, the counters and the prices of
 the whole stream.
@@ -225,6 +227,12 @@ STALL_CYCLES.
      - the rest of one decision and one release
    * - A core reset ends
      - 64 cycles of table clear, before ``mf_ready`` first rises
+
+A stall also costs the skid buffer one more low cycle of ``mf_ready`` as it
+ends, so a one-sequence segment closed by the 16 KB rule behind a running
+drain holds ``mf_ready`` low for 103 cycles. The table clear after reset ends
+with ``mf_ready`` rising in the cycle of the last clear write, and its cycles
+are not counted as stalls.
 
 The three-bank buffer can't avoid the third case, because a single-port bank
 can't fill and release at once. Throughput is therefore measured within a
