@@ -70,7 +70,8 @@
       "+test=resets +seed=7",
       "+test=resets +seed=8",
       "+test=reset_sweep +seed=9"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/spec.rst",
   "model": "model/bsu_model.py",
