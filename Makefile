@@ -6,6 +6,7 @@ SIGNOFF ?= signoff
 CONFIG := signoff/bsu.toml
 
 include flow/bsu.mk
+include tests/checks.mk
 
 .PHONY: all model unit bench ci-signoff ci
 
