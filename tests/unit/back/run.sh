@@ -14,7 +14,7 @@ rtl_config=(
   "$root/rtl/bsu_cfg_port.sv" "$root/rtl/bsu_regs.sv" "$root/rtl/bsu_clock_gate.sv"
   "$root/rtl/bsu_sync.sv" "$root/rtl/bsu_reset_sync.sv"
 )
-icg=$root/tests/unit/back/icg_model.sv
+icg=$root/tests/unit/ICGx1_ASAP7_75t_R.sv
 seeds=${SEEDS:-"1 2 3"}
 failed=0
 

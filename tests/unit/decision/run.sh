@@ -14,7 +14,7 @@ $root/rtl/bsu_seg_store.sv
 $root/rtl/bsu_sram_256x64.sv
 $root/rtl/bsu_clock_gate.sv
 $root/tb/macros/fakeram_256x64.sv
-$root/tests/unit/decision/ICGx1_ASAP7_75t_R.sv
+$root/tests/unit/ICGx1_ASAP7_75t_R.sv
 $root/tests/unit/decision/tb_decision.sv"
 
 failures=0

@@ -7,7 +7,7 @@ mkdir -p "$out"
 cd "$root"
 
 rtl="rtl/bsu_intake.sv rtl/bsu_lit_hist.sv rtl/bsu_lit_lane.sv rtl/bsu_code_count.sv rtl/bsu_regfile_64x64.sv rtl/bsu_clock_gate.sv"
-models="tests/unit/front/ICGx1_ASAP7_75t_R.sv tb/macros/fakeregfile_64x64.sv"
+models="tests/unit/ICGx1_ASAP7_75t_R.sv tb/macros/fakeregfile_64x64.sv"
 failed=0
 
 build() {
