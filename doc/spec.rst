@@ -424,8 +424,9 @@ super-block holds fewer than 2^24 input bytes). ``ESTIMATOR_LANES`` may be 6 or 
 synthesis at 8 lanes counted 66,700 cells before the clock tree and repair,
 with the estimator at 28,000, well above the planned 50,000 placed cells, so
 the smaller engine is the one nearest the plan. It costs about 2,400 cells
-less and takes 1,111 cycles for a full decision instead of 864, which keeps
-the decision time near 1,220 cycles, within its limit of 2,048.
+less and takes 1,135 cycles for a full decision from its start instead of
+888, which keeps the decision time from super-block close near 1,240 cycles,
+within its limit of 2,048.
 More lanes add no throughput, since a pair pass is bound by the three store
 accesses per word slot and a single pass by the two words a cycle that the
 three macros can give.

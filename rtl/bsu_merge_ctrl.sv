@@ -277,23 +277,24 @@ module bsu_merge_ctrl
   assign pass_read1_slot = est_pair ? segment : group;
   assign pass_write_slot = group;
 
-  // Read data returns two cycles after its request
-  logic [1:0] return0_valid;
-  logic [1:0] return1_valid;
-  logic [6:0] issued1_word;
-  logic [6:0] return1_word;
+  // Read data returns three cycles after its request
+  logic [2:0] return0_valid;
+  logic [2:0] return1_valid;
+  logic [6:0] return1_word [3];
 
   always_ff @(posedge clk) begin
     if (rst) begin
       return0_valid <= '0;
       return1_valid <= '0;
-      issued1_word <= '0;
-      return1_word <= '0;
+      return1_word[0] <= '0;
+      return1_word[1] <= '0;
+      return1_word[2] <= '0;
     end else begin
-      return0_valid <= {return0_valid[0], pass_read0_valid};
-      return1_valid <= {return1_valid[0], pass_read1_valid};
-      issued1_word <= pass_read1_word;
-      return1_word <= issued1_word;
+      return0_valid <= {return0_valid[1:0], pass_read0_valid};
+      return1_valid <= {return1_valid[1:0], pass_read1_valid};
+      return1_word[0] <= pass_read1_word;
+      return1_word[1] <= return1_word[0];
+      return1_word[2] <= return1_word[1];
     end
   end
 
@@ -307,7 +308,7 @@ module bsu_merge_ctrl
     for (int k = 0; k < 4; k++) begin
       count_sum[k] = 17'(group_word[16*k +: 16]) + 17'(pass_read1_data[16*k +: 16]);
     end
-    if (return1_word == 7'(SUMMARY_WORD)) begin
+    if (return1_word[2] == 7'(SUMMARY_WORD)) begin
       merged_word[15:0] = group_word[15:0] + pass_read1_data[15:0];
       merged_word[39:16] = group_word[39:16] + pass_read1_data[39:16];
       merged_word[63:40] = group_word[63:40] + pass_read1_data[63:40];
@@ -322,21 +323,21 @@ module bsu_merge_ctrl
   logic stream_merged;
 
   always_ff @(posedge gated_clk) begin
-    if (return0_valid[1]) begin
+    if (return0_valid[2]) begin
       group_word <= pass_read0_data;
     end
 
     if (est_pair) begin
       est_data0 <= merged_word;
-      est_word0 <= return1_word;
+      est_word0 <= return1_word[2];
     end else begin
       est_data0 <= pass_read0_data;
-      est_word0 <= {return1_word[6:1], 1'b0};
+      est_word0 <= {return1_word[2][6:1], 1'b0};
     end
     est_data1 <= pass_read1_data;
-    est_word1 <= return1_word;
+    est_word1 <= return1_word[2];
 
-    if (est_pair && return1_valid[1] && return1_word == 7'(SUMMARY_WORD)) begin
+    if (est_pair && return1_valid[2] && return1_word[2] == 7'(SUMMARY_WORD)) begin
       merged_input_bytes <= merged_word[39:16];
     end
   end
@@ -346,13 +347,15 @@ module bsu_merge_ctrl
       est_valid <= 1'b0;
       stream_merged <= 1'b0;
     end else begin
-      est_valid <= return1_valid[1];
-      stream_merged <= est_pair & return1_valid[1];
+      est_valid <= return1_valid[2];
+      stream_merged <= est_pair & return1_valid[2];
     end
   end
 
-  // Write-back queue. A merged word waits one to two cycles for its write
-  // slot, so two entries are enough at either lane count.
+  // Write-back queue. At 8 lanes a merged word is due at the macro in the
+  // cycle it leaves the merge register, so an empty queue passes est_data0
+  // straight through. The pauses at 6 lanes leave words waiting, and two
+  // entries are enough at either lane count.
   logic [63:0] queue [2];
   logic        queue_head;
   logic        queue_tail;
@@ -380,11 +383,11 @@ module bsu_merge_ctrl
     end
   end
 
-  assign pass_write_data = queue[queue_head];
+  assign pass_write_data = queue_count == 2'd0 ? est_data0 : queue[queue_head];
 
   always @(posedge clk) begin
     if (!rst) begin
-      assert (!(pass_write_valid && queue_count == 2'd0));
+      assert (!(pass_write_valid && queue_count == 2'd0 && !stream_merged));
       assert (!(stream_merged && !pass_write_valid && queue_count == 2'd2));
       assert (!(dec_start && dec_busy));
     end

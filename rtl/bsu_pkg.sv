@@ -8,7 +8,7 @@ package bsu_pkg;
   localparam int unsigned ZSTD_BLOCK_BYTES = 131072;
 
   // Cycles from a lane's count input to its cost output
-  localparam int unsigned LANE_LATENCY = 3;
+  localparam int unsigned LANE_LATENCY = 2;
 
   // Alphabet tags of the Zstandard layout
   localparam logic [1:0] ALPHABET_LITERAL = 2'd0;
@@ -125,19 +125,56 @@ package bsu_pkg;
     return table_value;
   endfunction
 
-  // L(x) = 256 e + T[m]; the six bits below the leading one are taken after
-  // normalizing that one to bit 24, which zero-fills them for small x
-  function automatic logic [12:0] fixed_log2(input logic [24:0] x);
+  // Position of the leading one of x, zero for x < 2
+  function automatic logic [4:0] log_exponent(input logic [24:0] x);
     logic [4:0] exponent;
-    logic [24:0] normalized;
     exponent = '0;
     for (int i = 1; i < 25; i++) begin
       if (x[i]) begin
         exponent = 5'(i);
       end
     end
-    normalized = x << (5'd24 - exponent);
-    return {exponent, log_fraction(normalized[23:18])};
+    return exponent;
+  endfunction
+
+  // The six bits below the leading one, taken after normalizing that one to
+  // bit 24, which zero-fills them for small x
+  function automatic logic [5:0] log_mantissa(input logic [24:0] x);
+    logic [24:0] normalized;
+    normalized = x << (5'd24 - log_exponent(x));
+    return normalized[23:18];
+  endfunction
+
+  // L(x) = 256 e + T[m]
+  function automatic logic [12:0] fixed_log2(input logic [24:0] x);
+    return {log_exponent(x), log_fraction(log_mantissa(x))};
+  endfunction
+
+  // Carry-save adder. A sum kept as two vectors stays exact when it is cut to
+  // any width that holds its true value, because both vectors are then below
+  // that bound too.
+  function automatic logic [39:0] csa_sum(input logic [39:0] a, input logic [39:0] b, input logic [39:0] c);
+    return a ^ b ^ c;
+  endfunction
+
+  function automatic logic [39:0] csa_carry(input logic [39:0] a, input logic [39:0] b, input logic [39:0] c);
+    logic [39:0] majority;
+    majority = (a & b) | (a & c) | (b & c);
+    return {majority[38:0], 1'b0};
+  endfunction
+
+  // Six operands to a carry-save pair {sum, carry} in three 3:2 levels
+  function automatic logic [79:0] csa_six(input logic [39:0] a, input logic [39:0] b, input logic [39:0] more [4]);
+    logic [39:0] level1 [4];
+    logic [39:0] level2 [3];
+    level1[0] = csa_sum(a, b, more[0]);
+    level1[1] = csa_carry(a, b, more[0]);
+    level1[2] = csa_sum(more[1], more[2], more[3]);
+    level1[3] = csa_carry(more[1], more[2], more[3]);
+    level2[0] = csa_sum(level1[0], level1[1], level1[2]);
+    level2[1] = csa_carry(level1[0], level1[1], level1[2]);
+    level2[2] = level1[3];
+    return {csa_sum(level2[0], level2[1], level2[2]), csa_carry(level2[0], level2[1], level2[2])};
   endfunction
 
 endpackage

@@ -1,8 +1,9 @@
 // Segment store: two banks of three 256x64 macros holding the summed counts
 // of eight segments each. The drain writes the bank that is filling while the
 // decision reads and writes the other one, up to three accesses a cycle. Word w
-// of slot s is placed in macro w mod 3 at row 32 s + w / 3, and every macro
-// output is registered before the read ports select from it.
+// of slot s is placed in macro w mod 3 at row 32 s + w / 3. Every macro
+// output is registered before the read ports select from it, and the ports
+// are registered again, so read data arrives three cycles after the request.
 module bsu_seg_store
   import bsu_pkg::*;
 (
@@ -176,9 +177,12 @@ module bsu_seg_store
     assign read_data[index] = held;
   end
 
-  // Read ports follow their macro through the macro and the register
+  // Read ports follow their macro through the macro and the register, and
+  // are registered once more so that merge control starts from flops
   logic [2:0] read0_source [2];
   logic [2:0] read1_source [2];
+  logic       port_load;
+  logic       port_clk;
 
   always_ff @(posedge clk) begin
     read0_source[0] <= 3'(pass_bank) * 3'd3 + 3'(request_macro[READ0]);
@@ -187,8 +191,27 @@ module bsu_seg_store
     read1_source[1] <= read1_source[0];
   end
 
-  assign pass_read0_data = read_data[read0_source[1]];
-  assign pass_read1_data = read_data[read1_source[1]];
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      port_load <= 1'b0;
+    end else begin
+      port_load <= read_issued[0] | read_issued[1] | read_issued[2]
+                 | read_issued[3] | read_issued[4] | read_issued[5];
+    end
+  end
+
+  bsu_clock_gate u_port_gate (
+    .clk       (clk),
+    .enable    (port_load),
+    .reset     (rst),
+    .scan_en   (scan_en),
+    .gated_clk (port_clk)
+  );
+
+  always_ff @(posedge port_clk) begin
+    pass_read0_data <= read_data[read0_source[1]];
+    pass_read1_data <= read_data[read1_source[1]];
+  end
 
   // No macro may see two accesses in one cycle
   always @(posedge clk) begin
