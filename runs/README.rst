@@ -1,0 +1,77 @@
+Runs
+====
+
+Each row is one run of the flow or of a timing study that decided something.
+Timing is setup at SS in mode func with the specification's uncertainty and
+5% derates. Before the clock tree the clocks are ideal. Hold is at SS with
+ideal clocks until the tree is built.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Cells
+     - Utilization
+     - Record
+   * - p1, 8 lanes, stock adder map
+     - 834ebc3
+     - floorplan
+     - -516
+     - -108,654
+     -
+     -
+     -
+     - 66,723
+     - 51.6%
+     - Adder mapping
+   * - p2, 8 lanes, Kogge-Stone and Booth
+     - 0b8d6d4
+     - detailed placement
+     - -4.2
+     - -30.8
+     -
+     -
+     -
+     - 68,591
+     - 53.1%
+     - Adder mapping
+   * - s1, 6 lanes, unplaced STA
+     - f32c28d
+     - synthesis
+     - -121.9
+     - -2,107
+     -
+     -
+     -
+     - 63,000
+     -
+     - Estimator timing before placement
+   * - s2, 6 lanes, estimator in carry-save form
+     - 8c1ccdb
+     - synthesis
+     - -7.2
+     - -10.9
+     -
+     -
+     -
+     - 65,000
+     -
+     - Estimator timing before placement
+   * - p3, 6 lanes
+     - 8c1ccdb
+     - detailed placement
+     - +23.4
+     - 0
+     - +10.2
+     -
+     -
+     - 63,873
+     - 53.1%
+     - First placement at 6 lanes
