@@ -7,7 +7,9 @@ file mkdir $report_dir
 
 # Mapping libraries, SS corner, LVT
 set map_dir $scratch_dir/lib
-set map_libs [glob $map_dir/*_LVT_SS_*.lib]
+# ABC's &nf mapper crashes when the inverter and buffer library is the first
+# one it reads, so the list goes in sorted order, which puts AO first.
+set map_libs [lsort [glob $map_dir/*_LVT_SS_*.lib]]
 set seq_lib $lib_dir/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
 
 # The clock gate wrapper names the RVT ICG directly
