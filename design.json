@@ -69,7 +69,8 @@
       "+test=review +seed=6",
       "+test=resets +seed=7",
       "+test=resets +seed=8",
-      "+test=reset_sweep +seed=9"
+      "+test=reset_sweep +seed=9",
+      "+test=thresholds +seed=10"
     ],
     "timescale": "1ns/1ps"
   },

@@ -210,7 +210,7 @@ Entropy-coder link
 
 A record moves on a rising edge of ``clk_core`` at which ``ec_valid`` and
 ``ec_ready`` are both high. While ``ec_valid`` is high and ``ec_ready`` low,
-``ec_data`` holds. Records leave in the order their sequences arrived. Bit 78
+``ec_data`` holds. While ``ec_valid`` is low, ``ec_data`` is undefined. Records leave in the order their sequences arrived. Bit 78
 is set on the last record of each partition, so the last record of every
 super-block has it. Bit 79 is set when either stored word fails its even
 parity. Bits 77:0 are the stored record {word 1, word 0} of the specification
@@ -410,6 +410,12 @@ acknowledge completes the next access.
 A reset pin is asynchronous, so its assertion takes effect at the first rising
 edge of its clock after it falls. A transfer on that edge still completes, and
 none completes after it.
+
+After a core reset the first clear write comes one edge after the
+synchronizer releases, and ``mf_ready`` is high from the 66th rising edge of
+``clk_core`` after ``rst_core_n`` rises, so the 67th is the first that can
+take a beat (the 65th with ``scan_mode`` high, which bypasses the
+synchronizer).
 
 No port accepts a transfer while the logic behind it is in reset:
 ``mf_ready`` and ``ec_valid`` are low during a core reset and the table clear

@@ -253,6 +253,10 @@ package bsu_ref_pkg;
     bit [7:0] last_mask;
     int last_segments;
 
+    // a trial model keeps the last super-block's segments to decide them again
+    bit keep_segments;
+    histogram kept [$];
+
     function new();
       reset();
     endfunction
@@ -325,6 +329,7 @@ package bsu_ref_pkg;
         expected_format.push_back(stream_format);
       end
       super_blocks++;
+      if (keep_segments) kept = segments;
       segments.delete();
       records.delete();
       segment_last.delete();

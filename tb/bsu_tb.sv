@@ -10,6 +10,11 @@ module bsu_tb;
   localparam int INPUT_DEPTH = 4;
   localparam int HOST_TIMEOUT = 4000;
 
+  // Edges from the rise of rst_core_n to the first one that samples mf_ready high: two
+  // through the synchronizer, one to start the clear, and 64 clear writes, the last of
+  // them in the cycle in which mf_ready is high. Scan mode skips the synchronizer.
+  localparam int READY_EDGES = 67;
+
   // Clocks and resets
 
   real core_period = 0.909;
@@ -117,6 +122,8 @@ module bsu_tb;
   int epoch = 0;
   int reset_edges = 0;
   int release_edges = 0;
+  real core_release_time = 0.0;
+  bit release_phase_known = 1'b0;
   bit ready_seen = 1'b0;
   bit ready_timeout_reported = 1'b0;
 
@@ -341,6 +348,8 @@ module bsu_tb;
   bit shadow_format = 1'b0;
   int shadow_margin = 0;
 
+  always @(posedge rst_core_n) core_release_time = $realtime;
+
   always @(posedge clk_core) begin
     cycle++;
     if (!rst_core_n) begin
@@ -364,9 +373,13 @@ module bsu_tb;
       if (!ready_seen) begin
         release_edges++;
         if (ec_valid) fail("ec_valid high before the table clear ended");
+        // A pin that rises right at an edge may take either edge as its first
+        if (release_edges == 1) release_phase_known = ($realtime - core_release_time > 0.05);
         if (mf_ready) begin
           ready_seen = 1'b1;
           if (release_edges < 64) fail($sformatf("mf_ready rose %0d cycles after core reset", release_edges));
+          else if (release_phase_known && release_edges != (scan_mode ? READY_EDGES - 2 : READY_EDGES))
+            fail($sformatf("mf_ready first high at edge %0d after core reset, scan_mode %0d", release_edges, scan_mode));
         end else if (release_edges > 100 && !ready_timeout_reported) begin
           fail("mf_ready still low 100 cycles after core reset");
           ready_timeout_reported = 1'b1;
@@ -1751,6 +1764,231 @@ module bsu_tb;
     check_registers();
   endtask
 
+  // Threshold probes
+
+  int probes_run = 0;
+
+  // Margin that puts decision k (segment k + 1 against its open group) of a stream of one
+  // super-block exactly on its threshold. The trial model decides its segments again with
+  // each guess, since an earlier decision can move with the margin.
+  function automatic bit decision_threshold(beat_t beats [$], bit deflate, int k, bit merge, output int margin);
+    bsu_model trial = new();
+    longint guess = 0;
+    margin = 0;
+    trial.control_format = deflate;
+    trial.keep_segments = 1'b1;
+    foreach (beats[i]) trial.accept(beats[i]);
+    if (trial.super_blocks != 1 || trial.kept.size() < k + 2) return 0;
+    for (int round = 0; round < 4; round++) begin
+      bit [7:0] mask;
+      longint want;
+      trial.segments = trial.kept;
+      mask = trial.decide(deflate, int'(guess));
+      want = trial.last_deltas[k] + longint'(merge);
+      if (want == guess && mask[k] == !merge) begin
+        margin = int'(guess);
+        return 1;
+      end
+      if (want <= -(longint'(1) << 31) || want >= (longint'(1) << 31)) return 0;
+      guess = want;
+    end
+    return 0;
+  endfunction
+
+  // Sends the stream twice, with the margin just on each side of decision k
+  task automatic threshold_probe(beat_t beats [$], bit deflate, int k, string what);
+    int margin;
+    for (int merge = 0; merge < 2; merge++) begin
+      if (!decision_threshold(beats, deflate, k, 1'(merge), margin)) begin
+        fail($sformatf("%s: decision %0d has no threshold to probe", what, k));
+        return;
+      end
+      set_format(deflate);
+      set_margin(margin);
+      foreach (beats[i]) beat_queue.push_back(beats[i]);
+      wait_quiet();
+      if (model.last_mask[k] == merge[0])
+        fail($sformatf("%s: margin %0d decided decision %0d the other way in the model", what, margin, k));
+      probes_run++;
+    end
+  endtask
+
+  function automatic void add_sequence(int ll, int ml, int offset, int repeat_code, int byte_palette,
+                                       ref sequence_t sequences [$], ref bit [7:0] bytes [$]);
+    sequence_t s;
+    s.literal_length = ll;
+    s.match_length = ml;
+    s.offset = offset;
+    s.repeat_code = repeat_code;
+    sequences.push_back(s);
+    palette = byte_palette;
+    for (int i = 0; i < ll; i++) bytes.push_back(random_byte());
+  endfunction
+
+  function automatic void add_run(int ll, int ml, int offset, bit [7:0] value,
+                                  ref sequence_t sequences [$], ref bit [7:0] bytes [$]);
+    sequence_t s;
+    s.literal_length = ll;
+    s.match_length = ml;
+    s.offset = offset;
+    s.repeat_code = 0;
+    sequences.push_back(s);
+    for (int i = 0; i < ll; i++) bytes.push_back(value);
+  endfunction
+
+  // A segment of a few short sequences and one long literal run, closed by the byte rule
+  function automatic void literal_segment(bit deflate, int literal_bytes, int byte_palette,
+                                          ref sequence_t sequences [$], ref bit [7:0] bytes [$]);
+    int left = literal_bytes;
+    for (int i = 0; i < 12; i++) begin
+      sequence_t s = random_sequence(deflate, 0);
+      add_sequence(s.literal_length, s.match_length, s.offset, s.repeat_code, byte_palette, sequences, bytes);
+      left -= s.literal_length;
+    end
+    // The 17-bit literal length needs a first run, short of the byte rule, above 131,071
+    if (left > 131071) begin
+      add_sequence(12000, 5, 77, 0, byte_palette, sequences, bytes);
+      left -= 12000;
+    end
+    add_sequence(left, deflate ? 258 : 3, random_offset(deflate), 0, byte_palette, sequences, bytes);
+  endfunction
+
+  // A segment of 256 sequences in two halves of 128 alike, so that one code of each
+  // alphabet counts 128 or 256
+  function automatic void code_segment(int ll [2], int ml [2], int offset [2], int repeat_code [2],
+                                       ref sequence_t sequences [$], ref bit [7:0] bytes [$]);
+    for (int i = 0; i < 256; i++) begin
+      int h = i / 128;
+      add_sequence(ll[h], ml[h], offset[h], repeat_code[h], 1 + i % 4, sequences, bytes);
+    end
+  endfunction
+
+  task automatic test_thresholds();
+    int zstd_ll [$] = '{0, 1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 11, 12, 13, 14, 15, 16, 18, 20, 22, 24, 28, 32, 40,
+                        48, 64};
+    int zstd_ml [$] = '{3, 4, 5, 6, 7, 8, 9, 10, 11, 12, 13, 14, 15, 16, 17, 18, 19, 20, 21, 22, 23, 24, 25,
+                        26, 27, 28, 29, 30, 31, 32, 33, 34, 35, 37, 39, 41, 43, 47, 51, 59, 67, 83, 99};
+    int deflate_ml [$] = '{3, 4, 5, 6, 7, 8, 9, 10, 11, 13, 15, 17, 19, 23, 27, 31, 35, 43, 51, 59, 67, 83,
+                           99, 115};
+    int deflate_distance [$] = '{1, 2, 3, 4, 5, 7, 9, 13, 17, 25, 33, 49, 65, 97, 129, 193, 257, 385, 513, 769,
+                                 1025, 1537, 2049, 3073, 4097, 6145, 8193, 12289, 16385, 24577};
+    sequence_t sequences [$];
+    bit [7:0] bytes [$];
+    beat_t beats [$];
+
+    valid_percent = 100;
+    ready_mode = 0;
+    lane_mode = 0;
+
+    // Code counts of 128 and 256, every reachable code of both formats
+    for (int deflate = 0; deflate < 2; deflate++) begin
+      int blocks = deflate ? 8 : 11;
+      for (int j = 0; j < blocks; j++) begin
+        sequences.delete();
+        bytes.delete();
+        beats.delete();
+        for (int segment = 0; segment < 2; segment++) begin
+          int ll [2];
+          int ml [2];
+          int offset [2];
+          int repeat_code [2];
+          for (int h = 0; h < 2; h++) begin
+            int index = 4 * j + 2 * segment + h;
+            int code = index % 24;
+            repeat_code[h] = 0;
+            if (deflate) begin
+              ll[h] = index % 9;
+              ml[h] = deflate_ml[index % deflate_ml.size()];
+              offset[h] = deflate_distance[index % deflate_distance.size()];
+            end else begin
+              ll[h] = zstd_ll[index % zstd_ll.size()];
+              ml[h] = zstd_ml[index % zstd_ml.size()];
+              // Offset codes 2 to 22 from the offset, 0 and 1 from the repeat codes
+              offset[h] = (1 << code) - 3;
+              if (code < 2) begin
+                offset[h] = 12345;
+                repeat_code[h] = code + 1;
+              end else if (code > 22) begin
+                offset[h] = 0;
+              end
+            end
+          end
+          // Both halves must fit the 16 KB rule
+          if (ll[0] + ml[0] + ll[1] + ml[1] > 126) begin
+            ll[1] = 0;
+            ml[1] = 3;
+          end
+          code_segment(ll, ml, offset, repeat_code, sequences, bytes);
+        end
+        make_beats(sequences, bytes, 1'b1, beats);
+        threshold_probe(beats, 1'(deflate), 0, $sformatf("code probe %0d, format %0d", j, deflate));
+      end
+    end
+
+    // Large alphabet totals and large single counts. Merges in Zstandard stay within
+    // the block limit, and Deflate goes past 2^17 literals and a saturated symbol.
+    begin
+      int plan [$][6] = '{
+        '{0, 20000, 1, 45000, 4, 0},
+        '{0, 60000, 0, 65000, 2, 0},
+        '{1, 70000, 4, 70000, 4, 0},
+        '{1, 136000, 0, 30000, 1, 0},
+        '{1, 70000, 3, 40000, 2, 0},
+        '{1, 30000, 1, 30000, 1, 50000}
+      };
+      foreach (plan[p]) begin
+        bit deflate = 1'(plan[p][0]);
+        sequences.delete();
+        bytes.delete();
+        beats.delete();
+        literal_segment(deflate, plan[p][1], plan[p][2], sequences, bytes);
+        literal_segment(deflate, plan[p][3], plan[p][4], sequences, bytes);
+        if (plan[p][5] > 0) literal_segment(deflate, plan[p][5], 4, sequences, bytes);
+        make_beats(sequences, bytes, 1'b1, beats);
+        threshold_probe(beats, deflate, plan[p][5] > 0 ? 1 : 0, $sformatf("literal probe %0d", p));
+      end
+    end
+
+    // One symbol of 22,500 in the group or in the merged histogram but not both, a cost
+    // that carries through every level of a lane's adder tree
+    for (int variant = 0; variant < 4; variant++) begin
+      bit deflate = 1'(variant / 2);
+      sequences.delete();
+      bytes.delete();
+      beats.delete();
+      if (variant % 2 == 0) begin
+        for (int i = 0; i < 8; i++) add_sequence(2, 4 + i, 9 + i, 0, 1, sequences, bytes);
+        add_run(22500, 3, 1000, 8'h00, sequences, bytes);
+        add_run(1000, 3, 1000, 8'h00, sequences, bytes);
+      end else begin
+        add_run(11000, 3, 1000, 8'h00, sequences, bytes);
+        literal_segment(deflate, 16384, 1, sequences, bytes);
+        add_run(11500, 3, 1000, 8'h00, sequences, bytes);
+      end
+      literal_segment(deflate, 16384, 1, sequences, bytes);
+      make_beats(sequences, bytes, 1'b1, beats);
+      threshold_probe(beats, deflate, 0, $sformatf("large symbol %0d", variant));
+    end
+
+    // A later decision on its threshold, after a merged group
+    for (int j = 0; j < 4; j++) begin
+      bit deflate = 1'(j % 2);
+      int margin;
+      int tries = 0;
+      // The first decision can flip with the margin and move the second threshold away
+      do begin
+        beats.delete();
+        random_stream(deflate, 3, beats);
+        tries++;
+      end while (tries < 20 && !(decision_threshold(beats, deflate, 1, 1'b0, margin)
+                                 && decision_threshold(beats, deflate, 1, 1'b1, margin)));
+      threshold_probe(beats, deflate, 1, $sformatf("third segment %0d", j));
+    end
+
+    $display("%0d threshold probes", probes_run);
+    check_registers();
+  endtask
+
   // Run selection and watchdog
 
   initial begin
@@ -1763,6 +2001,7 @@ module bsu_tb;
     case (test_name)
       "workload": limit_ns = 60000.0;
       "limits":   limit_ns = 400000.0;
+      "thresholds": limit_ns = 800000.0;
       default:    limit_ns = 250000.0;
     endcase
     fork
@@ -1781,6 +2020,7 @@ module bsu_tb;
       "review":      test_review();
       "resets":      test_resets();
       "reset_sweep": test_reset_sweep();
+      "thresholds":  test_thresholds();
       default:       fail($sformatf("unknown test %s", test_name));
     endcase
     wait_quiet();
