@@ -604,6 +604,62 @@ Manufacturability rules
      - placement padding on the masters found by query
      - listed instances without padding, zero
 
+Size
+----
+
+The first synthesis at 6 lanes, with the estimator in its final carry-save
+form, counted 65,000 cells before the clock tree, scan stitching and repair.
+Detailed placement then held 63,873 cells, because repair removes more
+synthesis buffers than it adds.
+
+.. list-table:: Cells by unit at synthesis
+   :header-rows: 1
+
+   * - Unit
+     - Plan
+     - Synthesized
+   * - Intake
+     - 3,000
+     - 4,192
+   * - Code counts
+     - 9,000
+     - 13,973
+   * - Literal histogram and drain
+     - 4,000
+     - 7,065
+   * - Segment store control
+     - 1,500
+     - 3,378
+   * - Estimator (plan at 8 lanes, built at 6)
+     - 20,000
+     - 25,109
+   * - Merge control
+     - 1,500
+     - 3,817
+   * - Sequence buffer control
+     - 1,500
+     - 2,355
+   * - Release
+     - 2,000
+     - 1,687
+   * - Configuration (port and registers)
+     - 2,500
+     - 2,847
+   * - Top, resets and ties
+     -
+     - 577
+
+The code counts carry an incrementer per counter (121) and a gate each, and
+the store and merge control register every macro output before use, which
+explains most of the difference. The clock tree and hold repair add to the
+placed count later.
+
+The outline follows from the synthesized area. 8,819 um2 of cells and 26,408
+um2 of macros at 52% need 67,744 um2 of core less the keep-out, so a core of
+229.392 um x 300.240 um (1.309:1 after rounding to the row and track grid)
+inside a die of 233.712 um x 304.560 um, with 2.16 um of margin. The south
+band below the 166.6 um strips is then about 131 um tall.
+
 Budgets
 -------
 
