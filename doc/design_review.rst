@@ -22,8 +22,9 @@ S2. The last column names the test or run that covers each case.
      - high
      - ``ec_ready`` drives the output register enable and the queue pop
        directly, with about 400 ps for a buffer tree and a 2:1 mux.
-     - workload ``release_seq_per_cycle``; random ``ec_ready`` runs checking
-       every record once
+     - bench ``test=workload`` (release rate 1.0); ``test=random`` and
+       ``test=review`` (R1 case) with random and toggling ``ec_ready``; unit
+       ``tb_release``
    * - R2
      - If a lane changes tables only once its pipeline is empty, each
        segment close costs about 3 beats, which gives 0.988 sequences and
@@ -31,8 +32,8 @@ S2. The last column names the test or run that covers each case.
      - high
      - Every byte carries its table bit, the compares include it, and the
        drain starts after the old table's last write.
-     - workload ``intake_seq_per_cycle`` across closes; directed case with
-       the last byte of one segment and the first of the next in one word
+     - bench ``test=workload`` (intake rate 1.0); ``test=review`` (R2 case,
+       no stall at full rate); unit ``tb_lit_hist``
    * - R3
      - The kit's macro models OR writes into the word and the regfile model
        has other ports, so cleared tables stay unknown and a netlist does not
@@ -40,7 +41,8 @@ S2. The last column names the test or run that covers each case.
      - high
      - Own behavioural models with the Liberty's pins and replacing writes;
        the regfile model gives unknown data on a same-word read and write.
-     - every bench and gate-level run; the four-state reset check
+     - every bench run (models named under the sign-off configuration's
+       macros); ``make xcheck``
    * - R4
      - Flops reset synchronously, but a closed clock gate gives them no edge,
        so counters keep their counts through a core reset and a held output
@@ -48,8 +50,7 @@ S2. The last column names the test or run that covers each case.
      - high
      - ``bsu_clock_gate`` ORs the domain's reset into its enable, and the
        minimum reset length allows for the latch.
-     - core reset mid-segment with counters non-zero and ``ec_ready`` low,
-       then the next super-block checked
+     - bench ``test=review`` (R4 case) and ``test=resets``
    * - R5
      - A core reset just after the acknowledge rises clears it within a core
        cycle, which the configuration side sees about one time in five. A
@@ -59,15 +60,15 @@ S2. The last column names the test or run that covers each case.
      - No reset cuts a started handshake phase; acknowledge falls only after
        the synchronized request has fallen; the holds have no reset and load
        only on acceptance.
-     - each reset in each cycle of a register read and of a register write
+     - bench ``test=reset_sweep``; unit ``tb_config`` (420-trial sweep)
    * - R6
      - At the 52% outline a store bank stacked three high is 126.0 um in a
        126.6 um south band, leaving 0.6 um for halos and the write bus.
      - high
      - No south-band macro group is taller than 84 um; the store macros
        stand in a row of three face-to-face pairs along the south edge.
-     - floorplan with legal macros and halos; the floorplan target check;
-       global-route overflow at the strips' south face
+     - run p3 (legal macros, check_placement clean); ``make
+       check-floorplan``; global-route overflow at routing
    * - R7
      - One beat can carry the last literal of a segment-closing sequence and
        the next sequence's first literals, which then count in the closed
@@ -75,21 +76,22 @@ S2. The last column names the test or run that covers each case.
      - medium
      - Literals form one stream in lane order and the intake tags each
        lane's byte with its table.
-     - directed segment-closing beat that carries the next sequence's bytes
+     - bench ``test=review`` (R7 case); unit ``tb_front +test=tagging``;
+       model case lane_tagging
    * - R8
      - At 6 lanes a pair pass idles one cycle in four, and with L = 3 the
        read of s[3] and the write of g[0] meet in one macro.
      - medium
      - The schedule is set per word slot, and all three streams pause
        together in an idle cycle.
-     - an assertion that no store macro gets two accesses in a cycle, live in
-       every run; unit run of store and estimator at 6 and 8 lanes
+     - the segment store's assertion, live in every bench run; unit
+       ``tb_decision`` at 6 and 8 lanes
    * - R9
      - A format latched per super-block changes codes and alphabets inside a
        stream after a format write, and the output carries no format bit.
      - medium
      - The format is latched at the first beat of each stream.
-     - format write mid-stream, with both streams checked
+     - bench ``test=review`` (R9 case); model case format_latch
    * - R10
      - After a full super-block, a stream end leaves a short super-block in
        the third bank, so the next stream waits about one decision time for a
@@ -97,15 +99,15 @@ S2. The last column names the test or run that covers each case.
      - medium
      - None possible with three single-port banks. The stall is stated,
        bounded and counted, and throughput is measured in a long stream.
-     - back-to-back streams, checking the stall against its bound and the
-       counter
+     - bench ``test=review`` (R10 case)
    * - R11
      - A segment closed by the 16 KB rule after 10 sequences waits 86 cycles
        for the drain before it, which the plan did not state.
      - medium
      - Stated as up to 96 - n cycles for a segment of n < 96 sequences, and
        counted.
-     - directed segment closed after one sequence by a 20,000-byte match
+     - bench ``test=review`` (R11 case); unit ``tb_front +test=stall``
+       (103 cycles)
    * - R12
      - Hold buffers on about 1,100 SRAM input nets, scan-shift hold and the
        tree need about 10,000 cells, so 8 lanes give about 55,000 placed
@@ -114,13 +116,13 @@ S2. The last column names the test or run that covers each case.
      - The budget carries 10,000 buffers, and the first synthesis sets
        ``ESTIMATOR_LANES``. The ``cells`` ceiling stays at 100,000 because
        synthesis settings alone move the count by half.
-     - cell counts per unit at synthesis and after placement, in runs/
+     - the specification, section Size; the run table
    * - R13
      - The timing budget took 50 ps of clock-to-output, an SLVT figure,
        where an LVT SDFHx1 gives 68 to 84 ps at SS.
      - medium
      - Budget set to 80 ps, which leaves 725 ps of logic.
-     - placed timing at SS with scan flops
+     - run p3, placed at SS with scan flops
    * - S1
      - In Zstandard, eight merged 16,500-byte segments make a 132,000-byte
        partition, above the format's 131,072-byte block limit, and one
@@ -129,8 +131,8 @@ S2. The last column names the test or run that covers each case.
      - high
      - Merge control refuses a Zstandard merge above 131,072 input bytes, and
        a Zstandard sequence over 114,689 bytes is a protocol error.
-     - 300-byte-sequence Zstandard stream, checking every partition's size;
-       protocol-error run with an oversized sequence
+     - bench ``test=limits`` and ``test=errors``; unit ``tb_decision`` at
+       131,072 and 131,073 bytes; model case block_limit
    * - S2
      - Every clock gate opens during reset, so a read-data hold behind one
        reloads from the read mux while its value crosses to clk_cfg, and the
@@ -138,5 +140,5 @@ S2. The last column names the test or run that covers each case.
      - high
      - The three holds are loaded through an enable mux and never through a
        gate that a reset opens.
-     - core reset while a read's data waits for capture, checking the value
-       returned
+     - bench ``test=reset_sweep`` (long core resets classified by
+       acknowledge time); unit ``tb_config``

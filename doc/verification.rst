@@ -1,0 +1,138 @@
+Verification
+============
+
+The block is checked at three levels. The top-level testbench ``bsu_tb`` was
+written from the specification by an engineer who did not write the RTL. It
+carries its own reference of the codes, histograms, prices, merges and
+counters, and checks every record on the entropy-coder link and every
+register read. The reference model in Python is a second, independent
+reading of the specification, run on directed cases. Unit testbenches check
+each group of units against the specification on its internal interfaces.
+
+Top-level testbench
+-------------------
+
+The sign-off command builds the bench with Verilator and runs it once for
+each line of the run list.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it covers
+   * - ``test=workload``
+     - a long Zstandard stream of full segments at full rate, with the sink
+       always ready; prints the four throughput and decision figures and
+       gives the activity for power
+   * - ``test=random`` (seeds 1 to 3)
+     - Zstandard and Deflate traffic with random gaps on ``mf_valid`` and
+       random ``ec_ready``, closes by both rules, last super-blocks of 1 to
+       8 segments
+   * - ``test=limits``
+     - the largest lengths and offsets, saturation at 65,535, the
+       Zstandard 128 KB partition rule with 16,500-byte segments
+   * - ``test=errors``
+     - every protocol error of the interface specification, parity inject,
+       every register
+   * - ``test=review``
+     - the cases of design review findings R1, R2, R4, R7, R9, R10 and R11
+   * - ``test=resets`` (seeds 7 and 8)
+     - each reset alone in mid-traffic, both together, at the minimum
+       length, from a random start, and an access in the first cycle after
+       each reset
+   * - ``test=reset_sweep``
+     - each reset asserted in each cycle of a register read and of a
+       register write (R5 and S2)
+   * - ``test=thresholds``
+     - 66 merge decisions set exactly on their threshold, with the margin
+       at D and at D + 1, so that an error of 1/256 bit in any price flips
+       a partition flag
+
+The eleven runs take 12.2 s of simulation together.
+
+.. list-table:: Results, at commit 43ec91a
+   :header-rows: 1
+
+   * - Check
+     - Bar
+     - Result
+   * - bench runs
+     - every run ends with BENCH PASS
+     - 11 of 11
+   * - line coverage
+     - 90%
+     - 100%
+   * - branch coverage
+     - 90%
+     - 99.8%
+   * - mutants, all modules
+     - 26 of 30
+     - 27 of 30
+   * - mutants, control logic
+     - 14 of 20
+     - 16 of 20
+
+Seven drawn mutants survive, and none of them can be seen at the ports as
+the interface specifies them. Three are equivalent: a pass-kind latch that
+lags by one cycle before anything reads it, a price resolve branch that is
+never taken three cycles after the last product, and a select register's
+reset value that every decision start replaces. Inverting the store bank
+select everywhere at once relabels the two banks consistently. A clock gate
+with its test enable stuck high, and an SRAM enable stuck high, only cost
+power. An output-queue entry whose gate is not opened by reset keeps a stale
+record that only shows on ``ec_data`` while ``ec_valid`` is low, where the
+interface leaves the data undefined.
+
+Unit testbenches
+----------------
+
+``make unit`` runs three groups, each of which fails on any mismatch.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Units
+     - Main cases
+   * - front
+     - intake, literal histogram, code counts (Icarus)
+     - every code at each baseline edge of both formats, the same byte on
+       consecutive cycles, lane tagging across a close, the 103-cycle stall
+       of a one-sequence segment, full rate across closes, every protocol
+       error
+   * - decision
+     - segment store, estimator, merge control at 6 and 8 lanes (Verilator)
+     - every price, mask and written-back slot against an independent
+       reference, saturation, the margin flip, the 131,072-byte rule, 1 to
+       8 segments; the store's single-access assertion
+   * - back
+     - sequence buffer, release, configuration port and registers
+       (Verilator and Icarus)
+     - full-rate bank changes, random ``ec_ready``, parity faults, the
+       configuration handshake with asynchronous clocks, a 420-trial reset
+       sweep through register reads and writes
+
+Each unit testbench was shown to fail on deliberately broken copies of its
+RTL, kept outside the repository.
+
+Checks on netlists
+------------------
+
+``make xcheck`` simulates the synthesized netlist in Icarus from an
+all-unknown start with both resets at their minimum length, and fails if
+``mf_ready``, ``ec_valid``, ``cfg_ack`` or ``scan_out`` is unknown after
+reset or if ``mf_ready`` does not rise. It was shown to fail with the release
+unit's reset pins cut. It cannot see a missing reset on a flop whose input is
+known during reset, because its clock gate is open then.
+
+``make scan-sim`` shifts a pattern through each of the eight chains of the
+placed netlist, first with ``clk_core`` alone, then ``clk_cfg`` alone, then
+both, and expects it at ``scan_out[k]`` after the chain's length, inverted
+once per flop. It was shown to fail with one flop skipped and with one flop
+moved to the other clock.
+
+Not run yet
+-----------
+
+Gate-level runs of the bench, equivalence, crossings and the other netlist
+checks of the sign-off command wait for the routed database.
