@@ -85,20 +85,29 @@ proc stitch_chain {index flops} {
     [[lindex $flops $i] findITerm SI] connect $previous
   }
 
-  # The RTL ties scan_out low: drop the tie and drive the port from the
-  # last flop's own output net.
+  # The RTL ties scan_out low. Synthesis shares one tie cell over the whole
+  # block, so the port leaves the tie net, and the tie goes only once nothing
+  # else hangs on it.
   set port [$block findBTerm "scan_out\[$index\]"]
   set old_net [$port getNet]
-  foreach term [$old_net getITerms] {
-    set tie [$term getInst]
-    $term disconnect
-    if {[string match TIE* [[$tie getMaster] getName]]} {
-      odb::dbInst_destroy $tie
-    }
-  }
   $port disconnect
   $port connect [[[lindex $flops end] findITerm QN] getNet]
-  odb::dbNet_destroy $old_net
+  set loads 0
+  foreach term [$old_net getITerms] {
+    if {[$term isInputSignal]} {
+      incr loads
+    }
+  }
+  if {$loads == 0 && [llength [$old_net getBTerms]] == 0} {
+    foreach term [$old_net getITerms] {
+      set tie [$term getInst]
+      $term disconnect
+      if {[string match TIE* [[$tie getMaster] getName]]} {
+        odb::dbInst_destroy $tie
+      }
+    }
+    odb::dbNet_destroy $old_net
+  }
   return $flops
 }
 

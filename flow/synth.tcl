@@ -59,7 +59,9 @@ opt_clean -purge
 # that flattening prefixes each with its instance path.
 yosys rename -enumerate -pattern g% c:\$*
 flatten
-hilomap -hicell TIEHIx1_ASAP7_75t_L H -locell TIELOx1_ASAP7_75t_L L
+# One tie cell of each kind for the whole block, because the regfiles' write
+# masks alone would take 512 of them. Placement repair buffers the tie nets.
+hilomap -singleton -hicell TIEHIx1_ASAP7_75t_L H -locell TIELOx1_ASAP7_75t_L L
 setundef -zero
 splitnets
 opt_clean -purge
