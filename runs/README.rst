@@ -75,3 +75,25 @@ ideal clocks until the tree is built.
      - 63,873
      - 53.1%
      - First placement at 6 lanes
+   * - p4, one shared tie cell
+     - 43ec91a
+     - detailed placement
+     - +20.4
+     - 0
+     - +7.3
+     -
+     -
+     - 63,263
+     - 53.0%
+     - First placement at 6 lanes
+   * - r1, first clock tree and global route
+     - 8c1ccdb
+     - global route
+     - -185.7
+     - -22,476
+     - +10.2 (SS), +8.8 (FF)
+     - about 60 GCells
+     -
+     -
+     -
+     - First clock tree

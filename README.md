@@ -3,47 +3,113 @@
 The BSU is the multi-pass LZ77 block splitter of one compression engine of the
 storage accelerator. It buffers the match finder's sequences in super-blocks
 of up to 2,048, counts the literal bytes and the Deflate or Zstandard length
-and offset codes of each 256-sequence segment, prices segments and merged runs
-of segments with an entropy estimate, and sends the sequences on to the
-entropy coder in order, with a flag on the last sequence of each partition.
-It is one flat hard macro on ASAP7 at 1.1 GHz with 20 SRAM macros, placed
-eight times on the chip.
+and offset codes of each segment of 256 sequences or 16 KB, prices segments
+and merged runs of segments with an entropy estimate, and sends the sequences
+on to the entropy coder in their original order, with a flag on the last
+sequence of each partition. It is one flat hard macro on ASAP7 at 1.1 GHz
+with 20 SRAM macros, placed eight times on the chip.
 
-![Placed layout](doc/figures/bsu_placed.png)
+<img src="doc/figures/bsu_placed.png" alt="Placed layout" width="240">
+
+The picture shows run p3 after detailed placement: the six sequence-buffer
+strips along the north edge, the eight literal tables in the south-west, the
+six segment-store macros along the south edge and the keep-out in the
+north-east corner.
 
 ## Targets and results
 
-Figures are from commit `PENDING`, as named in each row.
+The figures come from commit `6cc4cc1` (RTL `43ec91a`). Bench figures are
+from the sign-off command's bench run, placed figures from run p4 of the run
+table.
 
-| Target | Limit | Measured | Run |
+| Target | Limit | Measured | Status |
 |---|---|---|---|
-| Intake sequences per cycle | at least 1.0 | 1.0 | bench `test=workload` |
-| Intake literal bytes per cycle | at least 4.0 | 4.0 | bench `test=workload` |
-| Release sequences per cycle | at least 1.0 | 1.0 | bench `test=workload` |
-| Longest decision | at most 2,048 cycles | 1,214 | bench `test=workload` |
-| Placed cells | about 50,000 | PENDING | |
-| Setup WNS at SS, func, after placement | 0 ps (placement target -45 ps) | PENDING | |
+| Intake sequences per cycle | at least 1.0 | 1.0 | met |
+| Intake literal bytes per cycle | at least 4.0 | 4.0 | met |
+| Release sequences per cycle | at least 1.0 | 1.0 | met |
+| Longest decision | at most 2,048 cycles | 1,238 | met |
+| Line and branch coverage | 90% each | 100%, 99.8% | met |
+| Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 16 of 20 | met |
+| Setup at SS, func, after placement (ideal clocks) | no worse than -45 ps | +20.4 ps | met |
+| Hold at SS after placement (ideal clocks) | 0 ps | +7.3 ps | met |
+| Utilization at the floorplan | 52% | 51.7% (53.0% placed) | met |
+| Outline | 1.3 : 1 | 233.712 x 304.560 um (1.303) | met |
+| Placed cells | about 50,000 | 63,263 | missed, see Status |
+| SLVT share | at most 32% of cells | 0% placed | met at placement |
+| Setup and hold after the clock tree and routing | 0 ps | not met, see Status | open |
+| Clock insertion delay at SS | at most 350 ps | about 500 ps in the first tree | open |
+| Clock skew at SS | at most 80 ps | not yet measured by our own script | open |
+| Static IR drop | 2% per rail | not run | open |
+| Rules report (reserved M7 tracks, clock layers, padding) | zero violations | not run on a routed database | open |
+| Sign-off | SIGNOFF PASS | not run on a routed database | open |
 
 ## Status
 
-PENDING
+The whole block is written at full size (RTL, testbench, reference model,
+constraints and the flow) and is placed on the designed floorplan with
+setup and hold met at SS before the clock tree. The RTL, the testbench, the
+constraints and the flow through placement are in CI.
+
+What is closed:
+- The specification, the interface specification, the design review table
+  and the integration notes are in `doc/`.
+- The top-level bench passes all eleven runs and meets the four throughput
+  and decision figures. Coverage and mutants pass their bars. Seven mutants
+  survive; `doc/verification.rst` gives the reason for each.
+- The flow meets 909 ps at SS in mode func through detailed placement, with
+  scan flops, clock gates and 5% derates, and `signoff run --early` on the
+  placed database passes.
+- Our own four-state reset check and the scan shift simulation through all
+  eight chains pass.
+
+What is open:
+- The first clock tree and global route (run r1) missed setup at SS by
+  about 186 ps, because the tree's insertion delay was about 500 ps, gated
+  branches were clocked up to 220 ps ahead of their sinks (the intake's
+  skid-buffer gates have long enable logic), and hold buffers on the segment
+  store's inputs took setup margin. The routed database, GDS and a full
+  sign-off run are not done yet.
+- The placed cell count is 63,263 against the plan's estimate of about
+  50,000. Two reductions were made (6 estimator lanes instead of 8, one
+  shared tie cell), and no function was cut. The code counts (13,973 cells
+  for 121 counters with their drain copy) and the estimator (25,109) are the
+  largest units.
+- The RTL is not frozen yet.
 
 ## Building
 
 The project needs the machine's installed tools: the `signoff` command (the
 project's sign-off), OpenROAD, Yosys with `read_slang`, Verilator, Icarus
 Verilog, KLayout, Python 3, and the ASAP7 platform of OpenROAD-flow-scripts in
-`$FLOW_HOME/platforms/asap7`.
+`$FLOW_HOME/platforms/asap7`. `.ci/run` installs the Debian packages it uses
+and stops if one of these tools is missing.
 
 | Command | What it does |
 |---|---|
+| `make ci` | the test command: model, unit tests, bench with coverage and mutants, the flow through placement, the early sign-off run and the floorplan target check |
 | `make model` | reference model on the directed cases in `tests/cases/` |
 | `make unit` | unit testbenches of the front end, the decision engine and the back end |
 | `make bench` | the top-level testbench, by `signoff run --only lock,design,bench` |
-| `make synth`, `make floorplan`, `make place` | the flow, each stage saving a database in `build/bsu/` |
+| `make synth`, `make floorplan`, `make place` | the flow, each stage saving a database in `build/bsu/` and redone only when its inputs change |
+| `make check-floorplan` | utilization, keep-out, pin sides, macro orientation, scan chains and routing layers of the placed design |
+| `make signoff-early` | `signoff run --early` on the placed database |
 | `make xcheck` | four-state reset check on the synthesized netlist (Icarus) |
 | `make scan-sim` | scan shift through every chain of the placed netlist |
-| `make ci` | everything CI runs |
 
-The test command is `make ci`, which `.ci/run` calls. Make `build/` a link to a
-folder outside the checkout to keep large databases out of it.
+Make `build/` a link to a folder outside the checkout to keep the databases
+out of it. Runs use 8 OpenROAD threads.
+
+## Layout of the repository
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | SystemVerilog, one module per file |
+| `tb/` | top-level testbench, its reference package and the macro models |
+| `model/` | reference model in Python |
+| `tests/` | directed cases, unit testbenches, netlist checks |
+| `constraints/` | SDC for modes func and shift |
+| `flow/` | Tcl flow and its make fragment |
+| `scripts/` | our own checks on the layout |
+| `signoff/` | sign-off configuration and the specification's locked limits |
+| `doc/` | specification, interface, design review, integration notes, verification |
+| `runs/` | run table and run records |
