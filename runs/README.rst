@@ -92,7 +92,7 @@ ideal clocks until the tree is built.
      - -185.7
      - -22,476
      - +10.2 (SS), +8.8 (FF)
-     - about 60 GCells
+     - 337 (296 on M6)
      -
      -
      -

@@ -39,6 +39,13 @@ Three causes stand out in the paths.
     library setup time                                      -56.30
     slack (VIOLATED)                                       -185.68
 
+Global routing also ended with 337 overflowed GCell edges, 296 of them on
+M6, so this database was not fit for detailed routing either::
+
+    M6             1274760         75939            5.96%             4 /  0 / 296
+    Total          7983487        911194           11.41%             8 /  3 / 337
+    [ERROR GRT-0116] Global routing finished with congestion.
+
 The fixes that follow from this are a shallower tree with strong buffers and
 the M5 wire model, the SRAM clock pins hung on the register tree so that
 hold on their inputs is small, and gate enables taken from a flop or from

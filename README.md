@@ -18,9 +18,9 @@ north-east corner.
 
 ## Targets and results
 
-The figures come from commit `6cc4cc1` (RTL `43ec91a`). Bench figures are
-from the sign-off command's bench run, placed figures from run p4 of the run
-table.
+The RTL is that of commit `8c1ccdb`. Bench, coverage and mutant figures come
+from a CI run of `f551f4a`, placed figures from run p4 of the run table
+(flow of `30b7331`).
 
 | Target | Limit | Measured | Status |
 |---|---|---|---|
@@ -64,7 +64,7 @@ What is closed:
 
 What is open:
 - The first clock tree and global route (run r1) missed setup at SS by
-  about 186 ps, because the tree's insertion delay was about 500 ps, gated
+  about 186 ps and left 337 overflowed GCell edges, because the tree's insertion delay was about 500 ps, gated
   branches were clocked up to 220 ps ahead of their sinks (the intake's
   skid-buffer gates have long enable logic), and hold buffers on the segment
   store's inputs took setup margin. The routed database, GDS and a full
