@@ -53,7 +53,7 @@ Intake to sequence buffer
      - address of the last record of segment s in bits 11 s + 10 : 11 s,
        valid with ``sb_close`` for s below ``sb_nseg``
 
-On ``sb_close`` the FILL bank moves to DECIDE, and the next free bank, if
+``fill_ready`` comes from a flop. On ``sb_close`` the FILL bank moves to DECIDE, and the next free bank, if
 any, moves to FILL. ``fill_ready`` may fall in the cycle after ``sb_close``.
 Banks are decided and released in the order they closed.
 

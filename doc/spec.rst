@@ -510,6 +510,14 @@ and read-data holds have no reset. The holds are loaded through an enable mux
 and never through a gate that a reset opens, so a reset can't overwrite a
 value that the other domain is about to capture.
 
+A clock gate sits at the top of its own branch of the tree, so its clock
+pin is reached about 220 ps before its flops, and the ICG needs about 56 ps
+of setup at SS. Every gate enable is therefore launched at a flop through at
+most about eight gate levels (about 300 ps at SS). Where the exact load
+condition is longer, the gate opens on a wider condition known a cycle
+ahead, and the flops behind it keep the exact condition in their data-path
+mux.
+
 Scan has eight chains. Chains 0 to 6 hold ``clk_core`` flops and chain 7 the
 ``clk_cfg`` flops, so no chain mixes clocks. ASAP7's SDFH has only QN, so the
 chains invert. No chain ends on a synchronizer's first stage. Clock gates are

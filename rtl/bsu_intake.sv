@@ -294,24 +294,31 @@ module bsu_intake (
   logic        arrived;
   logic [1:0]  held;
   logic [1:0]  held_next;
+  logic        write_slot;
+  logic        read_slot;
   beat_t       entry0;
   beat_t       entry1;
   beat_t       source;
   logic        source_valid;
   logic        push;
   logic        pop;
-  logic        load_entry0;
-  logic        load_entry1;
+  logic        head_may_stall;
+  logic        entry_open;
   logic        entry0_clk;
   logic        entry1_clk;
   logic        head_load;
   logic        fire;
+  logic        may_close;
+  logic        head_stall;
+  logic        en_cw;
+  logic        drain_busy;
+  logic        head_valid;
   logic        clear_done;
   logic        clear_ending;
 
   assign arrived      = port_valid && ready_taken;
   assign source_valid = held != 2'd0 || arrived;
-  assign source       = held != 2'd0 ? entry0 : port_beat;
+  assign source       = held == 2'd0 ? port_beat : read_slot ? entry1 : entry0;
   assign pop          = head_load && held != 2'd0;
   assign push         = arrived && !(head_load && held == 2'd0);
 
@@ -324,22 +331,33 @@ module bsu_intake (
     end
   end
 
-  assign load_entry0 = (push && (held == 2'd0 || (held == 2'd1 && pop))) || (pop && held == 2'd2);
-  assign load_entry1 = push && held == 2'd1 && !pop;
-
   always_ff @(posedge clk) begin
     if (rst) begin
-      held     <= 2'd0;
-      mf_ready <= 1'b0;
+      held       <= 2'd0;
+      write_slot <= 1'b0;
+      read_slot  <= 1'b0;
+      mf_ready   <= 1'b0;
     end else begin
       held     <= held_next;
       mf_ready <= (clear_done || clear_ending) && held_next == 2'd0;
+      if (push) begin
+        write_slot <= !write_slot;
+      end
+      if (pop) begin
+        read_slot <= !read_slot;
+      end
     end
   end
 
+  // The entries form a two-slot ring, and every arrival that may be pushed
+  // is written into the free slot. That keeps head_load off the gate enables,
+  // because a write that is not pushed only fills a slot that stays free.
+  assign head_may_stall = head_valid && (!en_cw || (drain_busy && may_close));
+  assign entry_open     = arrived && (held != 2'd0 || head_may_stall);
+
   bsu_clock_gate u_entry0_gate (
     .clk       (clk),
-    .enable    (load_entry0),
+    .enable    (entry_open && !write_slot),
     .reset     (rst),
     .scan_en   (scan_en),
     .gated_clk (entry0_clk)
@@ -347,14 +365,14 @@ module bsu_intake (
 
   bsu_clock_gate u_entry1_gate (
     .clk       (clk),
-    .enable    (load_entry1),
+    .enable    (entry_open && write_slot),
     .reset     (rst),
     .scan_en   (scan_en),
     .gated_clk (entry1_clk)
   );
 
   always_ff @(posedge entry0_clk) begin
-    entry0 <= held == 2'd2 ? entry1 : port_beat;
+    entry0 <= port_beat;
   end
 
   always_ff @(posedge entry1_clk) begin
@@ -364,7 +382,6 @@ module bsu_intake (
   assert property (@(posedge clk) disable iff (rst) !(arrived && held == 2'd2));
 
   // Head register
-  logic        head_valid;
   beat_t       head;
   logic        head_clk;
 
@@ -378,16 +395,21 @@ module bsu_intake (
     end
   end
 
+  // The gate leaves out the close stall, which only the load mux sees. While
+  // the gate is open, head_load reduces to the missing stall, so the mux
+  // select is that shorter term.
   bsu_clock_gate u_head_gate (
     .clk       (clk),
-    .enable    (head_load && source_valid),
+    .enable    (source_valid && (!head_valid || en_cw)),
     .reset     (rst),
     .scan_en   (scan_en),
     .gated_clk (head_clk)
   );
 
   always_ff @(posedge head_clk) begin
-    head <= source;
+    if (!(head_valid && head_stall)) begin
+      head <= source;
+    end
   end
 
   // Head stage state
@@ -396,6 +418,7 @@ module bsu_intake (
   logic [17:0] pending;
   logic        current_table;
   logic [8:0]  seg_count;
+  logic        seg_full;
   logic [13:0] seg_bytes;
   logic [13:0] seg_literals;
   logic [2:0]  seg_index;
@@ -415,9 +438,7 @@ module bsu_intake (
   logic [18:0] literal_bytes;
   logic        close_seg;
   logic        close_sb;
-  logic        head_stall;
-  logic        en_cw;
-  logic        drain_busy;
+  logic [3:0]  upper_sum;
 
   assign format         = stream_open ? stream_format : head.format;
   assign has_seq        = head.seq_valid;
@@ -433,10 +454,16 @@ module bsu_intake (
 
   // A segment that stays open holds less than 16,384 bytes, so 14 bits of
   // the running sums are enough and the close test is one carry.
-  assign close_seg  = has_seq && (seg_count == 9'd255 || head.pair_high || head.pair_low[14] || carry_out(seg_bytes, head.pair_low[13:0]) || head.last);
+  assign close_seg  = has_seq && (seg_full || head.pair_high || head.pair_low[14] || carry_out(seg_bytes, head.pair_low[13:0]) || head.last);
   assign close_sb   = close_seg && (seg_index == 3'd7 || head.last);
   assign head_stall = close_seg && drain_busy;
   assign fire       = head_valid && en_cw && !head_stall;
+
+  // Close estimate for the gate enables
+  // The 14-bit sum can only carry out when its upper three bits do with a
+  // carry in, so may_close is set whenever close_seg is and is a few gates deep.
+  assign upper_sum = 4'(seg_bytes[13:11]) + 4'(head.pair_low[13:11]) + 4'd1;
+  assign may_close = has_seq && (seg_full || head.pair_high || head.pair_low[14] || upper_sum[3] || head.last);
 
   // Literal lane tagging
   // Lanes are ranked among the valid ones, so a gap in lit_valid still gives
@@ -541,6 +568,7 @@ module bsu_intake (
       pending       <= '0;
       current_table <= 1'b0;
       seg_count     <= '0;
+      seg_full      <= 1'b0;
       seg_bytes     <= '0;
       seg_literals  <= '0;
       seg_index     <= '0;
@@ -552,12 +580,14 @@ module bsu_intake (
       if (close_seg) begin
         current_table <= !current_table;
         seg_count     <= '0;
+        seg_full      <= 1'b0;
         seg_bytes     <= '0;
         seg_literals  <= '0;
         seg_index     <= close_sb ? 3'd0 : seg_index + 3'd1;
         sb_bank       <= sb_bank ^ close_sb;
       end else if (has_seq) begin
         seg_count     <= seg_count + 9'd1;
+        seg_full      <= seg_count == 9'd254;
         seg_bytes     <= low_sum;
         seg_literals  <= literal_bytes[13:0];
       end
@@ -742,9 +772,12 @@ module bsu_intake (
   logic [6:0]  drain_index;
   logic        drain_go;
 
+  // The job registers are read only while drain_busy is high, and in the
+  // cycle after it falls. We let them follow the head while the drain is idle
+  // and the head may close, so the gate needs no exact close test.
   bsu_clock_gate u_job_gate (
     .clk       (clk),
-    .enable    (head_close),
+    .enable    (head_valid && !drain_busy && may_close),
     .reset     (rst),
     .scan_en   (scan_en),
     .gated_clk (job_clk)

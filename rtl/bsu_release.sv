@@ -56,8 +56,10 @@ module bsu_release (
   logic [2:0] flight_partition;
 
   logic [2:0]  credits_used;
+  logic [2:0]  credits_next;
+  logic        credit_free;
   logic [2:0]  queue_count;
-  logic [2:0]  write_ptr;
+  logic [QUEUE_DEPTH-1:0] write_select;
   logic [2:0]  read_ptr;
   logic [79:0] queue_data [QUEUE_DEPTH];
 
@@ -75,7 +77,7 @@ module bsu_release (
   // Read issue
   assign segment_end = read_addr == seg_last[10:0];
   assign bank_end    = segment_end && segs_left == 4'd1;
-  assign issue       = bank_active && credits_used < 3'(QUEUE_DEPTH);
+  assign issue       = bank_active && credit_free;
   assign rel_take    = rel_valid && (!bank_active || (issue && bank_end));
 
   assign rd_valid = issue;
@@ -130,17 +132,23 @@ module bsu_release (
   assign pop          = output_load && queue_count != 3'd0;
   assign parity_error = ^rd_data[38:0] || ^rd_data[77:39];
 
+  // The free credit is registered from the next count, which keeps the
+  // compare off rd_valid and the port gates of the buffer.
+  assign credits_next = credits_used + 3'(issue) - 3'(pop);
+
   always_ff @(posedge clk) begin
     if (rst) begin
       credits_used <= '0;
+      credit_free  <= 1'b1;
       queue_count  <= '0;
-      write_ptr    <= '0;
+      write_select <= {{(QUEUE_DEPTH - 1){1'b0}}, 1'b1};
       read_ptr     <= '0;
     end else begin
-      credits_used <= credits_used + 3'(issue) - 3'(pop);
+      credits_used <= credits_next;
+      credit_free  <= credits_next < 3'(QUEUE_DEPTH);
       queue_count  <= queue_count + 3'(push) - 3'(pop);
       if (push) begin
-        write_ptr <= next_slot(write_ptr);
+        write_select <= {write_select[QUEUE_DEPTH-2:0], write_select[QUEUE_DEPTH-1]};
       end
       if (pop) begin
         read_ptr <= next_slot(read_ptr);
@@ -153,7 +161,7 @@ module bsu_release (
 
     bsu_clock_gate u_entry_gate (
       .clk       (clk),
-      .enable    (push && write_ptr == 3'(i)),
+      .enable    (push && write_select[i]),
       .reset     (rst),
       .scan_en   (scan_en),
       .gated_clk (entry_clk)

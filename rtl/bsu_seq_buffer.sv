@@ -46,8 +46,11 @@ module bsu_seq_buffer (
   localparam logic [1:0] RELEASE = 2'd3;
 
   logic [2:0][1:0] bank_state;
+  logic [2:0][1:0] bank_state_next;
   logic [2:0] bank_reading;
-  logic [1:0] fill_ptr;
+  logic [2:0] fill_select;
+  logic [2:0] fill_select_next;
+  logic       fill_ready_next;
   logic [1:0] decide_ptr;
   logic [1:0] release_ptr;
 
@@ -72,8 +75,6 @@ module bsu_seq_buffer (
   logic [77:0] mem_rdata [3];
   logic [77:0] bank_rdata [3];
 
-  logic [1:0] fill_ptr_next;
-
   function automatic logic [1:0] next_bank(input logic [1:0] bank);
     next_bank = (bank == 2'd2) ? 2'd0 : bank + 2'd1;
   endfunction
@@ -81,37 +82,55 @@ module bsu_seq_buffer (
   // Bank decode
   always_comb begin
     for (int b = 0; b < 3; b++) begin
-      write_hit[b]  = rec_valid && fill_ptr == 2'(b);
-      close_hit[b]  = sb_close && fill_ptr == 2'(b);
+      write_hit[b]  = rec_valid && fill_select[b];
+      close_hit[b]  = sb_close && fill_select[b];
       decide_hit[b] = dec_done && decide_ptr == 2'(b);
       take_hit[b]   = rel_take && release_ptr == 2'(b);
       read_hit[b]   = rd_valid && rd_bank == 2'(b);
     end
   end
 
-  assign fill_ptr_next = sb_close ? next_bank(fill_ptr) : fill_ptr;
+  // The fill pointer is one-hot, so the write gates decode no bank number
+  assign fill_select_next = sb_close ? {fill_select[1:0], fill_select[2]} : fill_select;
 
   // Bank states
   // A bank freed in this cycle goes straight to FILL when it is next in
   // line, so the intake does not lose a cycle at full rate.
+  always_comb begin
+    bank_state_next = bank_state;
+    for (int b = 0; b < 3; b++) begin
+      if (close_hit[b]) begin
+        bank_state_next[b] = DECIDE;
+      end else if (decide_hit[b]) begin
+        bank_state_next[b] = RELEASE;
+      end else if ((bank_state[b] == FREE || last_read[b]) && fill_select_next[b]) begin
+        bank_state_next[b] = FILL;
+      end else if (last_read[b]) begin
+        bank_state_next[b] = FREE;
+      end
+    end
+  end
+
+  // fill_ready is registered from the next state, because it reaches the
+  // write and metadata gates here and the write stage gates of the intake.
+  always_comb begin
+    fill_ready_next = 1'b0;
+    for (int b = 0; b < 3; b++) begin
+      fill_ready_next = fill_ready_next | (fill_select_next[b] && bank_state_next[b] == FILL);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       bank_state[0] <= FILL;
       bank_state[1] <= FREE;
       bank_state[2] <= FREE;
       bank_reading  <= '0;
+      fill_ready    <= 1'b1;
     end else begin
+      bank_state <= bank_state_next;
+      fill_ready <= fill_ready_next;
       for (int b = 0; b < 3; b++) begin
-        if (close_hit[b]) begin
-          bank_state[b] <= DECIDE;
-        end else if (decide_hit[b]) begin
-          bank_state[b] <= RELEASE;
-        end else if ((bank_state[b] == FREE || last_read[b]) && fill_ptr_next == 2'(b)) begin
-          bank_state[b] <= FILL;
-        end else if (last_read[b]) begin
-          bank_state[b] <= FREE;
-        end
-
         // A taken bank stays in RELEASE until its last read, so we mark it to
         // keep rel_valid from offering it a second time
         if (take_hit[b]) begin
@@ -126,11 +145,11 @@ module bsu_seq_buffer (
   // Rotation pointers
   always_ff @(posedge clk) begin
     if (rst) begin
-      fill_ptr    <= 2'd0;
+      fill_select <= 3'b001;
       decide_ptr  <= 2'd0;
       release_ptr <= 2'd0;
     end else begin
-      fill_ptr <= fill_ptr_next;
+      fill_select <= fill_select_next;
       if (dec_done) begin
         decide_ptr <= next_bank(decide_ptr);
       end
@@ -139,8 +158,6 @@ module bsu_seq_buffer (
       end
     end
   end
-
-  assign fill_ready = bank_state[fill_ptr] == FILL;
 
   // Bank metadata
   for (genvar b = 0; b < 3; b++) begin : g_meta
