@@ -66,6 +66,7 @@ module bsu_release (
   logic        push;
   logic        pop;
   logic        output_load;
+  logic        output_active;
   logic        parity_error;
   logic        transfer;
   logic        output_clk;
@@ -177,9 +178,13 @@ module bsu_release (
   end
 
   // Output stage
+  // ec_ready arrives late and the gate's clock early, so the gate opens
+  // whenever a record is held or waiting, and ec_ready only steers the mux.
+  assign output_active = ec_valid || queue_count != 3'd0;
+
   bsu_clock_gate u_output_gate (
     .clk       (clk),
-    .enable    (output_load),
+    .enable    (output_active),
     .reset     (rst),
     .scan_en   (scan_en),
     .gated_clk (output_clk)
@@ -188,13 +193,15 @@ module bsu_release (
   always_ff @(posedge output_clk) begin
     if (rst) begin
       ec_valid <= 1'b0;
-    end else begin
+    end else if (output_load) begin
       ec_valid <= queue_count != 3'd0;
     end
   end
 
   always_ff @(posedge output_clk) begin
-    ec_data <= queue_data[read_ptr];
+    if (output_load) begin
+      ec_data <= queue_data[read_ptr];
+    end
   end
 
   // Events
