@@ -7,6 +7,7 @@ CONFIG := signoff/bsu.toml
 
 include flow/bsu.mk
 include tests/checks.mk
+include flow/back.mk
 
 .PHONY: all model unit bench ci-signoff ci
 

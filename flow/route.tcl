@@ -1,0 +1,71 @@
+source [file dirname [info script]]/session.tcl
+source $flow_root/flow/corners.tcl
+source $flow_root/flow/report.tcl
+
+set step $::env(ROUTE_STEP)
+set reports $build_dir/reports
+
+load_corners
+if {$step eq "global"} {
+  open_stage 4_cts
+} else {
+  open_stage 5_1_grt
+}
+set ::clock_tree_built 1
+read_constraints $flow_root/constraints/bsu_func.sdc
+
+set_dont_use [get_lib_cells {*/*x1p*_ASAP7* */*xp*_ASAP7* */DFFHQx4* */ICG*}]
+unset_dont_use [get_lib_cells */HB*]
+# Only trunk and branch nets take the clock range. Leaf nets route as
+# signals, and their layers are held by the rules report.
+set_routing_layers -signal M2-M7 -clock M5-M6
+# Less derating than the stock 0.25, which left 1,427 overflows around the
+# literal tables, whose pin edges face each other across 6 um channels.
+set_global_routing_layer_adjustment M2-M7 0.15
+set_cell_padding
+
+if {$step eq "global"} {
+  # Global route
+  # The router stops on overflow, so a saved 5_1_grt has none.
+  global_route -congestion_report_file $reports/global_route_congestion.rpt -verbose
+  estimate_parasitics -global_routing
+  report_corners global_route_first
+
+  # Hold repair on the routed estimate, with setup left alone as after
+  # the tree
+  repair_timing -hold -hold_margin 10
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $reports/global_route_repair_timing.rpt
+
+  check_placement -verbose
+  check_supplies
+  estimate_parasitics -global_routing
+  report_corners global_route
+  report_stage global_route
+  save_stage 5_1_grt
+  exit
+}
+
+# Detailed route
+if {![grt::have_routes]} {
+  error "5_1_grt has no global route"
+}
+detailed_route -output_drc $reports/detailed_route_drc.rpt -verbose 1
+if {![design_is_routed]} {
+  error "nets left unrouted"
+}
+save_stage 5_2_route
+
+# The kit's LEF has no antenna rules, so there is nothing to repair, and
+# check_antennas alone took over 15 minutes on this block. It runs last,
+# on the saved database, for the record.
+set markers 0
+if {[file exists $reports/detailed_route_drc.rpt]} {
+  set fh [open $reports/detailed_route_drc.rpt]
+  set markers [regexp -all -line {^\s*violation type} [read $fh]]
+  close $fh
+}
+puts "detailed route: $markers markers left"
+report_design_area
+check_antennas -report_file $reports/detailed_route_antennas.rpt
