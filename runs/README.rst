@@ -97,3 +97,14 @@ ideal clocks until the tree is built.
      -
      -
      - First clock tree
+   * - r2, first routed pass on p2
+     - 0b8d6d4
+     - GDS and views
+     - -149.4
+     - -14,969
+     - +14.3 (SS), -8.2 (FF)
+     - 393 at global route
+     - 0 (router)
+     - 76,907
+     - 54.7%
+     - First routed pass
