@@ -36,12 +36,16 @@ from a CI run of `f551f4a`, placed figures from run p4 of the run table
 | Outline | 1.3 : 1 | 233.712 x 304.560 um (1.303) | met |
 | Placed cells | about 50,000 | 63,263 | missed, see Status |
 | SLVT share | at most 32% of cells | 0% placed | met at placement |
-| Setup and hold after the clock tree and routing | 0 ps | not met, see Status | open |
-| Clock insertion delay at SS | at most 350 ps | about 500 ps in the first tree | open |
-| Clock skew at SS | at most 80 ps | not yet measured by our own script | open |
+| Setup after routing at SS | 0 ps | -149.4 ps (run r2, older netlist) | open |
+| Hold after routing at SS and FF | 0 ps | +14.3 ps, -8.2 ps (run r2) | open |
+| Clock insertion delay at SS | at most 350 ps | 357 to 478 ps (run r2) | open |
+| Clock skew at SS | at most 80 ps | 120 ps (run r2) | open |
+| Detailed-route violations | 0 | 0 (run r2, after a global route with 393 overflows) | open |
+| Rules: block wires on reserved M7 tracks | 0 | 0 (run r2) | met on r2 |
+| Rules: padding on listed instances | every one | every one of 14,229 (run r2) | met on r2 |
+| Rules: clock wiring above the leaf level off M5 and M6 | 0 | 3,631 pieces (run r2) | open |
 | Static IR drop | 2% per rail | not run | open |
-| Rules report (reserved M7 tracks, clock layers, padding) | zero violations | not run on a routed database | open |
-| Sign-off | SIGNOFF PASS | not run on a routed database | open |
+| Sign-off | SIGNOFF PASS | not run on a current routed database | open |
 
 ## Status
 
@@ -63,12 +67,18 @@ What is closed:
   eight chains pass.
 
 What is open:
-- The first clock tree and global route (run r1) missed setup at SS by
-  about 186 ps and left 337 overflowed GCell edges, because the tree's insertion delay was about 500 ps, gated
-  branches were clocked up to 220 ps ahead of their sinks (the intake's
-  skid-buffer gates have long enable logic), and hold buffers on the segment
-  store's inputs took setup margin. The routed database, GDS and a full
-  sign-off run are not done yet.
+- The first routed pass (run r2, on the older 8-lane placement) reached GDS
+  and the hand-off views with no detailed-route violation, but missed setup
+  at SS by 149 ps and hold at FF by 8 ps, with a clock insertion delay of up
+  to 478 ps and 120 ps of skew. Its global route had 393 overflowed GCell
+  edges around the literal tables. The tree clocked the gates about 180 ps
+  ahead of their flops; the RTL has since taken every gate enable from a flop
+  through a few gate levels. The next pass needs wider channels between the
+  literal tables, a buffer tree on `scan_en` (12,397 loads, skipped by repair
+  under case analysis), a shallower tree and setup repair after it.
+- `make signoff` (rebuild from a clean checkout to GDS, then the sign-off
+  command and our own checks) is written but has not run to a verdict. The
+  clock-layer rule and the clock targets fail on run r2.
 - The placed cell count is 63,263 against the plan's estimate of about
   50,000. Two reductions were made (6 estimator lanes instead of 8, one
   shared tie cell), and no function was cut. The code counts (13,973 cells
@@ -95,6 +105,9 @@ and stops if one of these tools is missing.
 | `make signoff-early` | `signoff run --early` on the placed database |
 | `make xcheck` | four-state reset check on the synthesized netlist (Icarus) |
 | `make scan-sim` | scan shift through every chain of the placed netlist |
+| `make cts`, `make route`, `make final`, `make gds`, `make views` | the back end, from the placed database to GDS and the hand-off views (not in CI) |
+| `make rules`, `make clock-report`, `make design-figures` | our own reports on the routed database: reserved tracks, clock layers, padding, insertion and skew, utilization, SLVT share, cell count |
+| `make signoff` | the whole chain from a clean checkout, then `signoff run signoff/bsu.toml` and our own checks (hours, outside CI) |
 
 Make `build/` a link to a folder outside the checkout to keep the databases
 out of it. Runs use 8 OpenROAD threads.
