@@ -108,3 +108,14 @@ ideal clocks until the tree is built.
      - 76,907
      - 54.7%
      - First routed pass
+   * - p5, short gate enables, release output gate
+     - 6ac95b1
+     - detailed placement
+     - +18.2
+     - 0
+     - +10.1
+     -
+     -
+     - 63,881
+     - 53.1%
+     - First placement at 6 lanes

@@ -18,9 +18,10 @@ north-east corner.
 
 ## Targets and results
 
-The RTL is that of commit `8c1ccdb`. Bench, coverage and mutant figures come
-from a CI run of `f551f4a`, placed figures from run p4 of the run table
-(flow of `30b7331`).
+The RTL is that of commit `6ac95b1`. Bench, coverage and mutant figures come
+from the sign-off command's runs on that RTL, placed figures from run p5 of
+the run table, and routed figures from run r2, which routed an older 8-lane
+placement.
 
 | Target | Limit | Measured | Status |
 |---|---|---|---|
@@ -30,11 +31,11 @@ from a CI run of `f551f4a`, placed figures from run p4 of the run table
 | Longest decision | at most 2,048 cycles | 1,238 | met |
 | Line and branch coverage | 90% each | 100%, 99.8% | met |
 | Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 16 of 20 | met |
-| Setup at SS, func, after placement (ideal clocks) | no worse than -45 ps | +20.4 ps | met |
-| Hold at SS after placement (ideal clocks) | 0 ps | +7.3 ps | met |
-| Utilization at the floorplan | 52% | 51.7% (53.0% placed) | met |
+| Setup at SS, func, after placement (ideal clocks) | no worse than -45 ps | +18.2 ps | met |
+| Hold at SS after placement (ideal clocks) | 0 ps | +10.1 ps | met |
+| Utilization at the floorplan | 52% | 51.7% (53.1% placed) | met |
 | Outline | 1.3 : 1 | 233.712 x 304.560 um (1.303) | met |
-| Placed cells | about 50,000 | 63,263 | missed, see Status |
+| Placed cells | about 50,000 | 63,881 | missed, see Status |
 | SLVT share | at most 32% of cells | 0% placed | met at placement |
 | Setup after routing at SS | 0 ps | -149.4 ps (run r2, older netlist) | open |
 | Hold after routing at SS and FF | 0 ps | +14.3 ps, -8.2 ps (run r2) | open |
@@ -79,7 +80,7 @@ What is open:
 - `make signoff` (rebuild from a clean checkout to GDS, then the sign-off
   command and our own checks) is written but has not run to a verdict. The
   clock-layer rule and the clock targets fail on run r2.
-- The placed cell count is 63,263 against the plan's estimate of about
+- The placed cell count is 63,881 against the plan's estimate of about
   50,000. Two reductions were made (6 estimator lanes instead of 8, one
   shared tie cell), and no function was cut. The code counts (13,973 cells
   for 121 counters with their drain copy) and the estimator (25,109) are the
