@@ -75,9 +75,11 @@ Our own reports on the final database:
      - 2.9%, pass
 
 The overflow sits around the literal tables, where the tables' pin edges
-face each other across 6 um channels. ``scan_en`` reaches 12,397 flops
-unbuffered, because placement repair skips a net that the SDC holds by case
-analysis, which gives about 12,400 slew violations. ``repair_timing`` after
+face each other across 6 um channels. On the p2 placement ``scan_en`` reached 12,397 flops
+unbuffered, because placement repair skipped a net that the SDC holds by
+case analysis, which gave about 12,400 slew violations. The flow has since
+lifted the case analysis for repair, and on p5 the port drives a BUFx12
+with a buffer tree below it. ``repair_timing`` after
 the tree stalled on the clock-gate enables, which this tree clocks about 180
 ps ahead of their flops; the RTL has since moved every gate enable onto a
 flop with a few gate levels, and the release's output gate no longer
@@ -86,5 +88,5 @@ minutes without a result, so the route step now saves its database before
 the antenna check.
 
 What follows for the next pass: wider channels between the literal tables,
-an explicit buffer tree on ``scan_en``, a shallower clock tree with the gates
+a shallower clock tree with the gates
 lower in it, and setup repair after the tree on the current RTL.

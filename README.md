@@ -75,8 +75,7 @@ What is open:
   edges around the literal tables. The tree clocked the gates about 180 ps
   ahead of their flops; the RTL has since taken every gate enable from a flop
   through a few gate levels. The next pass needs wider channels between the
-  literal tables, a buffer tree on `scan_en` (12,397 loads, skipped by repair
-  under case analysis), a shallower tree and setup repair after it.
+  literal tables, a shallower tree and setup repair after it.
 - `make signoff` (rebuild from a clean checkout to GDS, then the sign-off
   command and our own checks) is written but has not run to a verdict. The
   clock-layer rule and the clock targets fail on run r2.
