@@ -90,3 +90,33 @@ the antenna check.
 What follows for the next pass: wider channels between the literal tables,
 a shallower clock tree with the gates
 lower in it, and setup repair after the tree on the current RTL.
+
+Sign-off command on r2
+----------------------
+
+We ran ``signoff run --only timing,layout`` on the r2 database and GDS (the
+netlist and RTL checks were left out, since r2's netlist is older than the
+RTL). Routing, grid, macros, power, parasitics, corners, sdc, constrained and
+exceptions passed, antenna is not applicable on this kit, and four checks
+failed:
+
+::
+
+    fail setup/func/SS: -0.14941 ns (at least 0), u_intake.seg_bytes[0]$_SDFFE_PP0P_/QN to u_intake.u_entry0_gate.u_icg/ENA; 377 of 25988 endpoints miss
+    fail hold/func/FF: -0.008153 ns (at least 0), u_seq_buffer.g_channel[2].wdata_q[29]$_DFF_P_/QN to u_seq_buffer.g_channel[1].wdata_q[69]$_DFF_P_/SI; 3 of 25984 endpoints miss
+    fail removal/shift/SS: -0.099908 ns (at least 0), rst_core_n to u_core_reset_sync.stage1_n$_DFF_PN0_/RESETN; 4 of 4 endpoints miss
+    fail slew/func/SS: 12435 pins over; worst u_lit_hist.g_lane[2].u_lane.s2_word[25]$_DFF_P_/SE 346.5 ns (at most 0.32)
+    fail drop/VDD: 3.9011 % (at most 2), 24.6 mV at u_lit_hist.g_lane[0].u_lane.g_table[0].u_table.u_macro (6.34, 16.08)
+    fail drop/VSS: 2.5232 % (at most 2), 15.9 mV at u_lit_hist.g_lane[2].u_lane.g_table[1].u_table.u_macro (20.596, 46.32)
+    fail port_skew/func/SS/clk_core: 0.062291 ns (at most 0.04545), u_code_count.g_code[82].count[5]$_SDFF_PP0_/CLK at 0.4376, mean 0.3753
+    figures: power_mw=155.56 setup_slack_ns=-0.14941 hold_slack_ns=-0.099908 wire_length_um=5.2505e+05
+
+The setup and slew misses are the gate enables and the unbuffered
+``scan_en`` of p2, both since changed. The drop peaks at the literal tables
+in the south-west corner, where the regfiles' M4 rails meet few M5 straps.
+Removal in mode shift fails because the shift SDC gives the reset pins the
+2.0 ns budget of every port, so their earliest arrival is 0 ns against the
+synchronizers' removal check. The block's power of 155.6 mW on the workload
+is almost three times the 55 mW of the SRAMs alone, so the drop limit will
+need a denser grid near the tables. Not run on r2: the netlist checks, the
+gate-level bench, DRC and LVS.
