@@ -38,15 +38,15 @@ placement.
 | Placed cells | about 50,000 | 63,881 | missed, see Status |
 | SLVT share | at most 32% of cells | 0% placed | met at placement |
 | Setup after routing at SS | 0 ps | -149.4 ps (run r2, older netlist) | open |
-| Hold after routing at SS and FF | 0 ps | +14.3 ps, -8.2 ps (run r2) | open |
+| Hold after routing at SS and FF | 0 ps | +14.3 ps, -8.2 ps (run r2); removal -99.9 ps in mode shift | open |
 | Clock insertion delay at SS | at most 350 ps | 357 to 478 ps (run r2) | open |
 | Clock skew at SS | at most 80 ps | 120 ps (run r2) | open |
 | Detailed-route violations | 0 | 0 (run r2, after a global route with 393 overflows) | open |
 | Rules: block wires on reserved M7 tracks | 0 | 0 (run r2) | met on r2 |
 | Rules: padding on listed instances | every one | every one of 14,229 (run r2) | met on r2 |
 | Rules: clock wiring above the leaf level off M5 and M6 | 0 | 3,631 pieces (run r2) | open |
-| Static IR drop | 2% per rail | not run | open |
-| Sign-off | SIGNOFF PASS | not run on a current routed database | open |
+| Static IR drop | 2% per rail | VDD 3.9%, VSS 2.5% at the literal tables (run r2) | open |
+| Sign-off | SIGNOFF PASS | timing and layout groups on run r2: routing, grid, macros, power and sdc pass; slack, clocks, electrical and ir fail; netlist checks, DRC and LVS not run | open |
 
 ## Status
 
