@@ -38,7 +38,7 @@ placement.
 | Placed cells | about 50,000 | 63,881 | missed, see Status |
 | SLVT share | at most 32% of cells | 0% placed | met at placement |
 | Setup after routing at SS | 0 ps | -149.4 ps (run r2, older netlist) | open |
-| Hold after routing at SS and FF | 0 ps | +14.3 ps, -8.2 ps (run r2); removal -99.9 ps in mode shift | open |
+| Hold after routing at SS and FF | 0 ps | +14.3 ps, -8.2 ps (run r2); removal -99.9 ps in mode shift, on the bypassed reset synchronizers, which the shift SDC now leaves out | open |
 | Clock insertion delay at SS | at most 350 ps | 357 to 478 ps (run r2) | open |
 | Clock skew at SS | at most 80 ps | 120 ps (run r2) | open |
 | Detailed-route violations | 0 | 0 (run r2, after a global route with 393 overflows) | open |
