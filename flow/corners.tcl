@@ -2,7 +2,7 @@
 
 # The session has read SS alone, so FF is read beside it and each scene
 # names its own libraries. The kit's SIMPLE_RVT_FF also comes in a 250407
-# issue, which is left out so that FF matches the platform's 211120 set.
+# release, which is left out so that FF matches the platform's 211120 set.
 # Scenes must exist before the database is read, since the wire models are
 # sized by the scenes at hand and setRC.tcl crashes on a later scene.
 proc load_corners {{scenes {ss ff}}} {
