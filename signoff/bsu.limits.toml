@@ -94,3 +94,9 @@ min = 1.0
 [[goal]]
 figure = "bench_max_decision_cycles"
 max = 2048
+
+# Outline fixed at RTL freeze: 233.712 um by 304.560 um, from 52% utilization
+# over the core less the keep-out, at a height of 1.3 times the width
+[[goal]]
+figure = "die_area_um2"
+max = 71179.4
