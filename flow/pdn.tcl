@@ -21,24 +21,27 @@ proc build_power_grid {} {
   add_pdn_connect -grid core -layers {M2 M5}
   add_pdn_connect -grid core -layers {M5 M6}
 
-  # M8 straps lie in the gaps between M6 pairs, so the M5 to M8 stacks cross
-  # no M6 strap of the other net.
-  add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.749
-  add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 9.152 -pitch 21.504 -offset 4.0
+  # M8 carries a VSS and a VDD strap in every gap between M6 pairs, so the
+  # M5 to M8 stacks cross no M6 strap of the other net. M9 alternates every
+  # 2.688 um, so no point of M8 is more than 2.7 um from a pin of its net.
+  add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 5.4 -offset 2.105
+  add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.088 -pitch 5.376 -offset 4.0
+
   # pdngen packs V6 cuts 34 nm apart and V8 cuts too close for the deck, so
-  # both connections get an explicit cut pitch.
-  add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078}
+  # both connections get an explicit cut pitch. A full stack under a 1.6 um
+  # M8 strap gets an M6 pad 1.5 um tall (the deck allows 640 nm), and its V7
+  # array has a row more than its V6 array, so the end V7 cuts lack M7
+  # enclosure. Six rows give a 0.444 um pad and equal arrays, also where an
+  # M5 strap ends under the M8 strap.
+  add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 6
   add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
   # Literal tables
-  # A table draws 2 mW through M4 rails 96 nm wide, so its rails need M5
-  # straps close together. With the core straps alone (one or two of each
-  # net across a table) run r2 read 3.9% drop on VDD at the tables; with
-  # straps of their own every 1.344 um but no stack to M8, fed through M6
-  # from core straps outside the halo, run r3 read 7.5%. Each table now has
-  # a grid of its own, a pair every 1.536 um (six reserved-track pitches),
-  # placed midway between reserved M7 tracks wherever the table stands, and
-  # stacked up to the M8 straps.
+  # A table draws 8 mW at SS on the workload through M4 rails 96 nm wide,
+  # and the thin M5 straps that gather it set most of the drop. Each table
+  # has a grid of its own, a strap every 0.512 um alternating between the
+  # nets (two reserved-track pitches), midway between reserved M7 tracks
+  # wherever the table stands, and stacked up to every M8 strap it crosses.
   set reserved_pitch 0.256
   set reserved_mid 0.144
   set index 0
@@ -55,10 +58,10 @@ proc build_power_grid {} {
     set pattern ^[string map [list "\\\[" .. "\\\]" ..] [$inst getName]]\$
     define_pdn_grid -name $grid -voltage_domains CORE -macro -instances [list $pattern] \
       -halo {2.0 2.0 2.0 2.0}
-    add_pdn_stripe -grid $grid -layer M5 -width 0.12 -spacing 0.648 -pitch 1.536 -offset $offset
+    add_pdn_stripe -grid $grid -layer M5 -width 0.12 -spacing 0.392 -pitch 1.024 -offset $offset
     add_pdn_connect -grid $grid -layers {M4 M5}
     add_pdn_connect -grid $grid -layers {M5 M6}
-    add_pdn_connect -grid $grid -layers {M5 M8} -cut_pitch {0.078 0.078}
+    add_pdn_connect -grid $grid -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 6
     incr index
   }
 

@@ -185,3 +185,14 @@ ideal clocks until the tree is built.
      -
      -
      - Sign-off run after the ECO fixes
+   * - g1, grid rebuilt on r5's databases, power, ir and drc checks only
+     - 6ac95b1
+     - power grid
+     -
+     -
+     -
+     -
+     - 0 judged markers (grid-only layout)
+     -
+     -
+     - Power grid for the literal tables
