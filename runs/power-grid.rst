@@ -134,6 +134,12 @@ Both checks still fail, only on their pending rows, which now match
 nothing. Everything else that the kit's deck marks on the new grid lies in
 V4.M5.AUX.2, V5.M6.AUX.2 and V7.M8.AUX.2, which stock blocks break too.
 
+The same deck on the rebuilt routed copy (M4 and up, whole die) also marks
+no M6.W.2 and no V7.M7.EN.1. Its other markers (3,840 M6.AUX.3, 724 M6.S.1
+and some M4 and M5 spacing) come from r5's signal wires, routed around the
+old grid, that the new straps and pads now overlap, and say nothing about
+the grid itself.
+
 Not checked
 -----------
 
