@@ -510,10 +510,11 @@ and read-data holds have no reset. The holds are loaded through an enable mux
 and never through a gate that a reset opens, so a reset can't overwrite a
 value that the other domain is about to capture.
 
-A clock gate sits at the top of its own branch of the tree, so its clock
-pin is reached about 220 ps before its flops, and the ICG needs about 56 ps
-of setup at SS. Every gate enable is therefore launched at a flop through at
-most about eight gate levels (about 300 ps at SS). Where the exact load
+A clock gate drives only leaf buffers, so its clock pin is reached one
+leaf stage (about 40 ps at SS) before its flops, and the ICG needs about 56
+ps of setup at SS. Every gate enable is still launched at a flop through at
+most about eight gate levels (about 300 ps at SS), which was the rule when
+each gate sat at the top of its own branch, 220 ps ahead of its flops. Where the exact load
 condition is longer, the gate opens on a wider condition known a cycle
 ahead, and the flops behind it keep the exact condition in their data-path
 mux.
@@ -523,9 +524,53 @@ Scan has eight chains. Chains 0 to 6 hold ``clk_core`` flops and chain 7 the
 chains invert. No chain ends on a synchronizer's first stage. Clock gates are
 ``ICGx1_ASAP7_75t_R`` cells behind ``bsu_clock_gate``, with SE on
 ``scan_en``, one for each lane, counter set, table pipeline, output stage and
-register group. Before the clock tree the flow resizes each gate to
-``ICGx2_ASAP7_75t_SL`` (up to 32 registers) or ``ICGx4_ASAP7_75t_SL``
-(more), which keeps its function and pins.
+register group. The clock tree replaces each gate with ``ICGx4_ASAP7_75t_SL``
+clones that share its enable and test enable, one for each group of up to
+160 registers by location (section Clock tree).
+
+Clock tree
+----------
+
+``clk_core`` has a tree of our own, built on the placed design by
+``flow/clock_tree.tcl``. Every sink sees the same stages, so the tree is
+balanced by where its cells stand and not by delay cells.
+
+.. list-table:: Stages of the ``clk_core`` tree
+   :header-rows: 1
+
+   * - Stage
+     - Cell
+     - Drives
+   * - Root, above the pin and the store macros in front of it
+     - ``BUFx24_ASAP7_75t_SL``
+     - the top trunk buffer
+   * - Trunk, two or three levels
+     - ``BUFx24_ASAP7_75t_SL``
+     - up to 5 trunk or branch buffers
+   * - Branch
+     - ``BUFx16f_ASAP7_75t_SL``
+     - up to 12 gate-level cells within 40 um
+   * - Gate level
+     - ``ICGx4_ASAP7_75t_SL`` (a clock gate or its clone), or
+       ``BUFx8_ASAP7_75t_SL`` for free registers and macros
+     - up to 8 leaf buffers within 30 um (4 for a buffer)
+   * - Leaf
+     - ``BUFx6f_ASAP7_75t_SL``, or ``BUFx12f_ASAP7_75t_SL`` for a macro
+     - up to 20 flops within 15 um, or one macro's clock pins
+
+Each group is found by halving the longer side of its members' box at the
+median until it is small enough, and its driver stands at the members'
+centroid. A clock gate with more than 160 registers is cloned, one clone for
+each group, all on the gate's enable and test enable. A macro clock pin
+carries 25 fF, so each macro gets a leaf buffer of its own. After the tree is
+placed, gate-level and leaf drivers whose latest sink is more than 50 ps
+ahead of the tree's latest are moved to a slower threshold flavour (SLVT to
+LVT to RVT), which keeps the footprint and the load, in up to four rounds.
+``clk_cfg`` (118 registers) keeps the tree builder's tree.
+
+The clock wiring estimate uses M5's resistance, 19 ohm/um, where the
+platform's default is 51 ohm/um. On run r4 the estimate at the tree read 12 to 13%
+more insertion than the extracted routing.
 
 Macro models
 ------------
@@ -600,9 +645,10 @@ keep-out at the north-east corner gets a placement blockage and routing
 blockages on M1 to M9, and the grid stops short of it.
 
 The grid has M1 rails with ASAP7's M2 rails, M5 and M6 straps, and M8 and M9
-straps. Each regfile has M5 straps of its own, a VDD and VSS pair every
-1.344 um, on its M4 rails. The M9 straps are the block's VDD and VSS pins.
-Signals use M1 to M7.
+straps. Each regfile has M5 straps of its own, one every 0.512 um alternating
+between VDD and VSS, on its M4 rails, stacked up to M8. M8 has a strap of each
+net every 5.4 um and M9 one every 5.376 um, and the M9 straps are the block's
+VDD and VSS pins. Signals use M1 to M7.
 
 Manufacturability rules
 -----------------------
@@ -674,6 +720,12 @@ The code counts carry an incrementer per counter (121) and a gate each, and
 the store and merge control register every macro output before use, which
 explains most of the difference. The clock tree and hold repair add to the
 placed count later.
+
+The plan's estimate of about 50,000 placed cells is replaced by the measured
+size, about 74,000 cells routed at 6 lanes (73,623 on run r4). Synthesis gives
+65,000, and the clock tree, the hold buffers of both corners, the tie cells
+(one for each constant input, 647) and timing repair add the rest. No
+function was cut and nothing was added to reach a size.
 
 The outline follows from the synthesized area. 8,819 um2 of cells and 26,408
 um2 of macros at 52% need 67,744 um2 of core less the keep-out, so a core of

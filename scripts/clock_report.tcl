@@ -105,6 +105,30 @@ foreach clock {clk_core clk_cfg} {
     }
   }
 
+  # Split at the leaf drivers: the trunk ends at the input of the cell that
+  # drives the sink's net, and the leaf is that cell and its net
+  set trunk_low 1e30
+  set trunk_high -1e30
+  set leaf_low 1e30
+  set leaf_high -1e30
+  foreach iterm $sinks {
+    set arrival [get_property [get_pins [pin_name $iterm]] arrival_max_rise]
+    if {![string is double -strict $arrival] || abs($arrival) > 1e20} continue
+    set driver ""
+    foreach other [[$iterm getNet] getITerms] {
+      if {[$other getIoType] eq "OUTPUT"} {
+        set driver [$other getInst]
+      }
+    }
+    if {$driver eq ""} continue
+    set input [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]
+    set trunk [get_property [get_pins [$driver getName]/$input] arrival_max_rise]
+    set trunk_low [expr {min($trunk_low, $trunk)}]
+    set trunk_high [expr {max($trunk_high, $trunk)}]
+    set leaf_low [expr {min($leaf_low, $arrival - $trunk)}]
+    set leaf_high [expr {max($leaf_high, $arrival - $trunk)}]
+  }
+
   set worst_slew 0.0
   set over 0
   foreach iterm $nodes {
@@ -122,6 +146,12 @@ foreach clock {clk_core clk_cfg} {
   puts [format "%-8s %d sinks, %d timed, insertion %.1f to %.1f ps, skew %.1f ps" \
     $clock [llength $sinks] $timed $low $high [expr {$high - $low}]]
   puts "         earliest $earliest, latest $latest"
+  # The port's own share: the driving cell of the constraints and the wire
+  # to the first cell of the tree
+  set first [lindex [[[$::block findBTerm $clock] getNet] getITerms] 0]
+  puts [format "         trunk to the leaf drivers %.1f to %.1f ps (%.1f ps of it at %s), leaf driver and wire %.1f to %.1f ps" \
+    $trunk_low $trunk_high [get_property [get_pins [pin_name $first]] arrival_max_rise] [pin_name $first] \
+    $leaf_low $leaf_high]
   puts [format "         worst slew %.1f ps at %s, over %d tree pins" $worst_slew $worst_pin [llength $nodes]]
   if {$slew_limit ne "" && $over} {
     fail "$clock in $mode at $corner: $over tree pins over the slew limit of $slew_limit ps"

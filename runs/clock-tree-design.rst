@@ -1,0 +1,116 @@
+Clock tree design
+=================
+
+The tree builder's tree of run r4 missed the specification's clock targets
+at SS, 394.5 ps of insertion against 350 and 82.3 ps of skew against 80,
+because it balanced every branch to the estimator's gate of 2,024 registers
+under four buffer levels (run record "Clock tree study"). Tuning its options
+did not change that, so ``clk_core`` now gets a tree of our own,
+``flow/clock_tree.tcl``, described in the specification, section Clock tree.
+Every sink sees the same stages (root, trunk, branch, gate level, leaf), each
+group is found by halving its members' box, and early drivers are moved to
+a slower threshold flavour afterwards.
+
+Runs t1 to t15 built the tree on a placed database and stopped before any
+repair. The figures are our clock report's at SS in mode func, over all
+12,065 register and macro clock pins, with parasitics estimated from
+placement. On run r4 that estimate read 12 to 13% more insertion than the
+extracted routing (351.4 to 440.2 ps at the tree against 312.2 to 394.5 ps
+after routing), so the estimate is the harder test. t1 to t14 ran on the
+placement of commit ``aa623f9``'s flow, t15 and the flow's own tree on that of
+the present grid.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Insertion (ps)
+     - Skew (ps)
+     - Setup WNS (ps)
+   * - t1
+     - first tree: leaves of 20 sinks, gates of up to 8 leaves, free
+       registers and macros mixed in the same leaves
+     - 258.0 to 733.6
+     - 475.6
+     - -305.6
+   * - t3
+     - each macro on a leaf buffer of its own, free registers behind buffers
+       of up to 4 leaves, root above the store macros at the pin
+     - 237.3 to 390.5
+     - 153.1
+     - -78.1
+   * - t4
+     - groups limited in span as well as count: leaves 15 um, gate level
+       40 um, branches 60 um
+     - 270.4 to 353.2
+     - 82.9
+     - -30.1
+   * - t5
+     - t4, trunk buffers of up to 8 loads
+     - 260.2 to 355.9
+     - 95.7
+     - -11.6
+   * - t7
+     - t4, trunk as a two-level H-tree over the branches
+     - 304.5 to 391.1
+     - 86.7
+     - -36.3
+   * - t8
+     - t4, three-level H-tree driving the gate level, no branches
+     - 304.2 to 386.2
+     - 82.0
+     - -15.6
+   * - t9
+     - clock gates cloned down to the leaves (607 clones driving up to 20
+       flops each), no leaf buffers under gates
+     - 244.4 to 377.3
+     - 132.9
+     - -249.0
+   * - t10
+     - t9 with the two-level H-tree
+     - 294.6 to 376.6
+     - 82.0
+     - -273.6
+   * - t11
+     - t4, and drivers more than 50 ps early moved to slower flavours
+     - 284.6 to 353.2
+     - 68.6
+     - -27.7
+   * - t12
+     - t11 with a 35 ps goal
+     - 284.6 to 355.8
+     - 71.2
+     - -28.0
+   * - t13
+     - t11 with drivers at the middle of their members' box instead of the
+       centroid
+     - 273.7 to 356.3
+     - 82.5
+     - -29.5
+   * - flow tree, t11's settings
+     - new placement
+     - 279.6 to 363.8
+     - 84.3
+     - -13.3
+   * - t15, adopted
+     - t11, spans of 30 um at the gate level and 40 um for branches
+     - 288.2 to 347.2
+     - 59.0
+     - -18.7
+
+The H-trees balanced the trunk to within about 35 ps, but their long equal
+wires cost 30 to 40 ps of insertion. Cloning the gates down to the leaves
+saves a stage but hangs up to 100 clones on one enable, and the unbuffered
+enables then dominate setup. What set the latest sink in t4 was distance:
+a branch at the centroid of members up to 60 um apart reached its farthest
+gate through 80 um of M5, and the trunk buffer above it came from the other
+side. The tighter spans of t15 take more branches (65 against 37) and a third
+trunk level, and still end 17 ps earlier with 25 ps less skew::
+
+    clk_core 12065 sinks, 12065 timed, insertion 288.2 to 347.2 ps, skew 59.0 ps
+             trunk to the leaf drivers 271.4 to 314.9 ps (25.6 ps of it at clock_root_1/A),
+             leaf driver and wire 13.5 to 40.8 ps
+             worst slew 93.2 ps at clock_trunk_11/A, over 14963 tree pins
+
+The figures after routing and extraction are in the run table (run r6).
