@@ -5,7 +5,7 @@ SIGNOFF_OUT := build/signoff/bsu
 # make signoff SIGNOFF_FLAGS=--record renews runs/signoff.csv
 SIGNOFF_FLAGS ?=
 
-.PHONY: cts route eco final gds views rules clock-report design-figures figures signoff
+.PHONY: cts route eco final gds views abstract-check views-commit rules clock-report design-figures figures signoff
 
 cts: $(BUILD)/4_cts.odb
 route: $(BUILD)/5_2_route.odb
@@ -64,7 +64,12 @@ $(BUILD)/6_final.odb: $(BUILD)/final.hash
 $(BUILD)/6_final.gds: $(BUILD)/6_final.odb
 	@test -s $@
 
-# Hand-off views, one corner a session
+# Hand-off views, one corner a session. The SS session also writes the
+# SPEF, netlist, abstract and pin order.
+VIEWS := $(BUILD)/views
+VIEW_FILES := $(addprefix $(VIEWS)/,bsu.gds bsu.lef bsu_pins.csv bsu_ss.lib bsu_ff.lib bsu.v \
+  bsu_ss.spef bsu_ff.spef bsu_func.sdc bsu_shift.sdc bsu_rules.rpt)
+
 $(BUILD)/views.hash: $(BUILD)/6_final.odb FORCE
 	$(call stamp,cat $(BUILD)/final.hash $(BACK_TCL) flow/views.tcl constraints/bsu_func.sdc)
 
@@ -77,6 +82,56 @@ $(BUILD)/bsu_ff.lib: $(BUILD)/bsu_ss.lib
 	VIEW_CORNER=ff $(OPENROAD) flow/views.tcl > $(LOGS)/6_views_ff.log 2>&1 \
 	  || { tail -20 $(LOGS)/6_views_ff.log; exit 1; }
 	@tail -1 $(LOGS)/6_views_ff.log
+
+$(BUILD)/bsu.lef $(BUILD)/bsu_pins.csv $(BUILD)/6_final.v $(BUILD)/6_final.spef: $(BUILD)/bsu_ss.lib
+	@test -s $@
+
+# GDS and SPEF are linked, not copied. ASAP7 has one extraction rule set,
+# so both corners get the same SPEF.
+$(VIEWS)/bsu.gds: $(BUILD)/6_final.gds
+$(VIEWS)/bsu_ss.spef $(VIEWS)/bsu_ff.spef: $(BUILD)/6_final.spef
+$(VIEWS)/bsu.gds $(VIEWS)/bsu_ss.spef $(VIEWS)/bsu_ff.spef:
+	@mkdir -p $(@D)
+	ln -f $< $@
+
+$(VIEWS)/bsu.v: $(BUILD)/6_final.v
+$(VIEWS)/bsu.lef $(VIEWS)/bsu_pins.csv $(VIEWS)/bsu_ss.lib $(VIEWS)/bsu_ff.lib: $(VIEWS)/%: $(BUILD)/%
+$(VIEWS)/bsu_func.sdc $(VIEWS)/bsu_shift.sdc: $(VIEWS)/%: constraints/%
+$(VIEWS)/bsu.v $(VIEWS)/bsu.lef $(VIEWS)/bsu_pins.csv $(VIEWS)/bsu_ss.lib $(VIEWS)/bsu_ff.lib \
+  $(VIEWS)/bsu_func.sdc $(VIEWS)/bsu_shift.sdc:
+	@mkdir -p $(@D)
+	cp $< $@
+
+# The rules report goes out with its verdict, which make rules judges
+$(VIEWS)/bsu_rules.rpt: $(BUILD)/6_final.odb scripts/rules_report.tcl
+	@mkdir -p $(@D)
+	-openroad -no_init -exit scripts/rules_report.tcl 2>&1 | grep -v '^\[INFO' > $@.new
+	@grep -q '^rules report: \(PASS\|FAIL\)' $@.new || { cat $@.new; exit 1; }
+	@mv $@.new $@
+
+views: $(VIEW_FILES)
+
+# The abstract in a small test top: a chip net on every reserved M7 track
+# of an R0 and an MY copy, then for each orientation a net to every pin
+# and two cells in the keep-out.
+# ABSTRACT and PINS choose other files. No prerequisites, so that a planted
+# fault is checked as it lies.
+ABSTRACT ?= $(BUILD)/bsu.lef
+PINS ?= $(BUILD)/bsu_pins.csv
+abstract-check:
+	@mkdir -p $(LOGS)
+	@rm -f $(LOGS)/abstract_check.log
+	for part in tracks R0 MY; do \
+	  PART=$$part ABSTRACT=$(ABSTRACT) PINS=$(PINS) openroad -no_init -exit scripts/check_abstract.tcl 2>&1 \
+	    | grep -v '^\[INFO' | tee -a $(LOGS)/abstract_check.log; \
+	done
+	@test `grep -c '^abstract check: PASS' $(LOGS)/abstract_check.log` -eq 3
+
+# Committed views, renewed from the ones just built, which the sign-off
+# run compares with them
+views-commit: $(BUILD)/bsu.lef $(BUILD)/bsu_pins.csv $(BUILD)/bsu_ss.lib $(BUILD)/bsu_ff.lib
+	@mkdir -p views
+	cp $^ views/
 
 # Our own checks on the final layout
 rules: $(BUILD)/6_final.odb

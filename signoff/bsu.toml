@@ -76,3 +76,21 @@ from = ["rst_cfg_n"]
 to = ["u_cfg_reset_sync.stage1_n", "u_cfg_reset_sync.stage2_n"]
 modes = ["func"]
 reason = "asynchronous configuration reset, asserted at once and released through bsu_reset_sync in clk_cfg"
+
+# Hand-off views, committed from run r4's final database. The built ones
+# come from the view sessions that make signoff runs first.
+[[rebuilt]]
+committed = "views/bsu.lef"
+built = "build/bsu/bsu.lef"
+
+[[rebuilt]]
+committed = "views/bsu_pins.csv"
+built = "build/bsu/bsu_pins.csv"
+
+[[rebuilt]]
+committed = "views/bsu_ss.lib"
+built = "build/bsu/bsu_ss.lib"
+
+[[rebuilt]]
+committed = "views/bsu_ff.lib"
+built = "build/bsu/bsu_ff.lib"
