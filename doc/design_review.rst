@@ -142,3 +142,38 @@ S2. The last column names the test or run that covers each case.
        gate that a reset opens.
      - bench ``test=reset_sweep`` (long core resets classified by
        acknowledge time); unit ``tb_config``
+   * - H1
+     - The abstract from ``write_abstract_lef -bloat_occupied_layers``
+       covers every used layer with one obstruction over the whole block,
+       so a chip net can't cross on any of the 913 reserved M7 tracks and
+       the monitor can't sit in the north-east keep-out on any layer.
+     - high
+     - ``flow/views.tcl`` writes the abstract from the database: M1 to M6
+       covered but for the keep-out, M7 cut into columns that leave each
+       reserved track open by 48 nm on each side, M8 only over the supply
+       straps, M9 only the supply pins. A block shape found in an opening
+       or the keep-out stays as an obstruction, and the log counts it.
+     - ``make abstract-check`` (tracks and keep-out parts); fault
+       ``bloated_abstract``
+   * - H2
+     - The block is 233.712 um wide, 912 reserved-track pitches and
+       0.240 um, so an MY copy at an R0 grid point puts its reserved tracks
+       48 nm beside the chip's, and all 913 of them are closed.
+     - high
+     - The integration notes give each orientation its grid: R0 and MX at
+       x = 0.768 n, MY and R180 at x = 0.048 + 0.256 n with an added M5
+       track pattern through their south pins, and y on the M4 pin grid.
+     - ``make abstract-check``: every reserved track open over a copy in
+       each orientation on its grid, all closed for MY on the R0 grid, and
+       every pin routed in each orientation
+   * - H3
+     - A view that nobody routes against can close tracks or move pins
+       unseen, and the stock abstract passed every check that the flow ran.
+     - medium
+     - ``scripts/check_abstract.tcl`` places the abstract in a small test
+       top from the LEF and the pin order alone, judges the reserved tracks
+       and the keep-out from its shapes, and routes a net to every pin and
+       to two cells in the keep-out in each orientation.
+     - ``make abstract-check`` passes on the abstract of run r4 and fails
+       on ``tests/cases/abstract/bsu_bloated.lef``; fault
+       ``bloated_abstract``; ``signoff run --only rebuilt``

@@ -2,15 +2,18 @@ Integration notes
 =================
 
 The BSU is handed to chip integration as one flat hard macro, placed eight
-times. These notes cover what the top level needs to place, power, clock and
-time it. The ports and their behaviour are in the interface specification,
-and the floorplan's reasoning is in the specification, section Floorplan.
+times on the chip. These notes give what the top level needs to place,
+route, power, clock and time it. The ports and their behaviour are in the
+interface specification, and the reasoning behind the floorplan is in the
+specification, section Floorplan. Each figure names the run that made it.
+The final sign-off run has not been made yet, so the figures come from runs
+r4 and r5.
 
 Outline and keep-out
 --------------------
 
-The outline is fixed at RTL freeze. The run in the run table that gives the
-figures below is p3.
+The outline is fixed at RTL freeze. Coordinates are in the block's own
+frame, from its south-west corner in orientation R0.
 
 .. list-table::
    :header-rows: 1
@@ -18,114 +21,344 @@ figures below is p3.
    * - Item
      - Value
    * - Die
-     - 233.712 um x 304.560 um (ratio 1.303), 71,178 um2
+     - 233.712 um x 304.560 um, 71,179.3 um2
    * - Core
      - 229.392 um x 300.240 um, 2.16 um inside the die
    * - Keep-out
-     - the north-east 30 um x 30 um of the die, free of cells, macros and
-       block routing on M1 to M9, for the chip's process and voltage monitor
+     - x 203.712 to 233.712 um, y 274.560 to 304.560 um (the north-east
+       30 um x 30 um), free of cells, macros and block shapes on every layer
+       for the chip's process and voltage monitor
 
-The pin sides follow the engine's data flow in orientation R0, with the match
-finder to the west and the entropy coder to the east.
+The abstract has no shape in the keep-out on any layer. Its macro is still a
+rectangle, because the ASAP7 technology LEF has no OVERLAP layer, so a
+placer treats the keep-out as part of the block. The monitor is therefore
+placed by hand and fixed, and routing and DRC then see the corner as free.
+
+Orientation and placement grid
+------------------------------
+
+The chip's reserved M7 tracks lie at x = 0.016 + 0.256 k um from the chip's
+origin, and its M4 and M5 tracks at 0.012 + 0.048 k um, as the block's own.
+A copy may only go where its reserved tracks and its pins land on these.
+
+In R0 a block track at 0.016 + 0.256 j lands on a chip track when the
+origin x is a multiple of 0.256 um, and the south pins (M5, at 0.012 +
+0.048 i) land when it is a multiple of 0.048 um, so x is a multiple of
+0.768 um. Mirrored in x, the block track goes to X + 233.712 - 0.016 -
+0.256 j. The width is 912 pitches and 0.240 um, so X + 0.240 - 0.032 must be
+a multiple of 0.256, which gives X = 0.048 + 0.256 n. No such X puts the
+south pins on the chip's M5 tracks as well, so the chip adds an M5 track
+pattern through them over each mirrored copy. The west and east pins (M4,
+at 0.012 + 0.048 i) need y on a multiple of 0.048 um, or 0.024 um past one
+when the copy is flipped in y, since the height is exactly 6,345 pitches.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Orientation
+     - Origin x (um)
+     - Origin y (um)
+     - Keep-out corner
+     - Extra M5 tracks
+   * - R0
+     - 0.768 n
+     - 0.048 m
+     - north-east
+     - none
+   * - MX
+     - 0.768 n
+     - 0.024 + 0.048 m
+     - south-east
+     - none
+   * - MY
+     - 0.048 + 0.256 n
+     - 0.048 m
+     - north-west
+     - pitch 0.048 um at offset (X + 233.700) mod 0.048
+   * - R180
+     - 0.048 + 0.256 n
+     - 0.024 + 0.048 m
+     - south-west
+     - as MY
+
+The origin is the lower-left corner of the placed copy. For example, an MY
+copy at x = 76.848 um (n = 300) needs M5 tracks at offset 0.036 um. R0 and
+MX need nothing extra and are the ones to prefer. An MY copy on the R0 grid
+puts its reserved tracks 48 nm beside the chip's and closes all 913 of them.
+``make abstract-check`` shows each orientation on its grid with every
+reserved track open and every pin routed (run record "Hand-off views from
+run r4").
 
 Pins
 ----
 
-Signal pins sit on M4 on the west and east edges and on M5 on the south
-edge, on the layers' tracks. The north edge has no pins.
+The west and east pins are on M4 and the south pins on M5, 24 nm wide and
+0.24 um deep, each on a track. The north edge has no pins. The pin order
+(``views/bsu_pins.csv``) gives every pin with its edge, layer, position and
+direction, the west and east edges from south to north and the south edge
+from west to east. Positions below are pin centres of run r4.
 
 .. list-table::
    :header-rows: 1
 
    * - Edge
      - Pins, in order
-   * - West, above the literal tables and below the buffer strips
+     - Span
+   * - West, 98 pins
      - ``mf_valid``, ``mf_ready``, ``mf_seq_valid``, ``mf_last``,
-       ``mf_lit_valid[3:0]``, ``mf_lit_data[31:0]``, ``mf_seq[57:0]``, from
-       south to north, bit 0 first
-   * - East, from 21 um to 199 um above the south edge
-     - ``ec_valid``, ``ec_ready``, ``ec_data[79:0]``, from south to north
-   * - South, at the middle
-     - ``clk_core``, with ``rst_core_n``, ``scan_en`` and ``scan_in[6:0]``
-       in the 14 um to its west and ``scan_mode`` and ``scan_out[6:0]`` in
-       the 14 um to its east
-   * - South, east of the segment store
+       ``mf_lit_valid[3:0]``, ``mf_lit_data[31:0]``, ``mf_seq[57:0]``, bit 0
+       first
+     - y 74.172 to 129.900 um
+   * - East, 82 pins
+     - ``ec_valid``, ``ec_ready``, ``ec_data[79:0]``
+     - y 20.988 to 199.020 um, south of the keep-out
+   * - South, core test group
+     - ``rst_core_n``, ``scan_en``, ``scan_in[6:0]``, ``clk_core``,
+       ``scan_mode``, ``scan_out[6:0]``
+     - x 100.860 to 132.876 um, ``clk_core`` at 116.844 um
+   * - South, configuration group
      - ``clk_cfg``, ``rst_cfg_n``, ``scan_in[7]``, ``scan_out[7]``,
        ``cfg_req``, ``cfg_write``, ``cfg_ack``, ``cfg_addr[5:0]``,
-       ``cfg_wdata[31:0]``, ``cfg_rdata[31:0]``, from west to east
+       ``cfg_wdata[31:0]``, ``cfg_rdata[31:0]``
+     - x 215.916 to 230.700 um
 
 Power
 -----
 
-VDD and VSS are pins on the M9 straps, 1.6 um wide on a 21.504 um pitch. M8
-straps of 1.6 um on a 10.8 um pitch lie below them, and the grid stops short
-of the keep-out. The chip must reach the M9 straps from its own grid or
-bumps. The static drop limit of 2% of 0.63 V (12.6 mV) is shared with the
-top level, because the drops of the two levels add.
+VDD and VSS are pins on M9 straps, 1.6 um wide, from y = 2.151 um up to
+302.709 um (VDD) or 302.409 um (VSS). VDD straps start at x = 16.112 um and
+VSS straps at 5.360 um, each net every 21.504 um (10 VDD, 11 VSS). The two
+straps east of the keep-out's west edge stop at y = 273.560 um. M8 straps of
+1.6 um, each net every 10.8 um, lie below them and are obstructions in the
+abstract, so the chip reaches the block only through the M9 pins.
 
-Routing
--------
+On the sign-off workload the block draws 155.5 mW at 0.63 V (run r4), so
+each rail carries about 247 mA. The block's own static drop was 7.5% on VDD
+and 7.4% on VSS at the literal tables in run r4. The grid of run r5 brought
+VDD to 3.42% (21.5 mV) and VSS within 2%, measured before its timing ECO.
+The limit of 2% of 0.63 V (12.6 mV) is shared with the top level, because
+the drops of the two levels add, so the block's share is still open.
 
-Block signals use M1 to M7, and M8 and M9 carry power only. On M7 one track
-in four is left free for chip nets that cross the block, counted from the
-die's west edge, and carries a thin blockage in the abstract. Clock trunks
-and branches run on M5 and M6.
+Routing over the block
+----------------------
 
-Clocks and resets
------------------
+Block signals use M1 to M7, and M8 and M9 carry power only. In the block's
+frame the reserved M7 tracks are x = 0.016 + 0.256 k um, k = 0 to 912. Each
+is open over the whole height of the block, the keep-out included, for a
+chip wire of the layer's 32 nm width: the abstract leaves 48 nm on each side
+of the track, which is the nearest block wire's edge and keeps the M7
+spacing of 32 nm. M1 to M6 are closed but for the keep-out, M8 is closed
+only over the straps, and M9 only at the supply pins. The abstract carries
+no cut-layer obstructions, and the block's V7 and V8 cuts all lie under its
+M8 straps.
 
-``clk_core`` (909 ps) and ``clk_cfg`` (5 ns) are asynchronous to each other,
-and each has its own reset pin. Both resets are asynchronous inputs that are
-synchronized inside the block, and their minimum low times are in the
-interface specification, section Resets. The block's clock insertion delay
-at SS must stay at or below 350 ps, and the top level balances its own tree
-to the latency that the Liberty views give. Run r4 measured 312.2 to
-394.5 ps at SS over all 12,065 clock pins of ``clk_core``, and the sign-off
-command read a mean arrival of 323.0 ps, so the latest registers are still
-above the limit; the views carry the measured latency.
+Clocks
+------
+
+``clk_core`` (909 ps) and ``clk_cfg`` (5 ns) are asynchronous to each other.
+The top balances its tree to the clock insertion delay that the Liberty
+models give as ``min_clock_tree_path`` and ``max_clock_tree_path``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Insertion at SS (ps)
+     - Insertion at FF (ps)
+     - Skew at SS (ps)
+     - Skew at FF (ps)
+   * - ``clk_core``
+     - 312.2 to 394.5
+     - 208.1 to 266.7
+     - 82.3
+     - 58.6
+   * - ``clk_cfg``
+     - 66.0 to 69.6
+     - 40.6 to 44.3
+     - 3.6
+     - 3.7
+
+These are the arrivals at every register and macro clock pin in mode func
+(``scripts/clock_report.tcl``, run r4). The sign-off command read a mean
+arrival of 323.0 ps for ``clk_core`` at the port registers at SS. The
+``clk_core`` insertion and skew at SS are over the plan's 350 ps and 80 ps.
+The SS model gives ``clk_core`` a clock tree path of 261.9 to 385.7 ps, and
+the FF model 183.8 to 258.7 ps (run r4).
 
 Timing at the ports
 -------------------
 
-The budgets count from the mean clock arrival at the block's port registers.
+The budgets count from the mean clock arrival at the block's port
+registers, at the specification's uncertainties.
 
 .. list-table::
    :header-rows: 1
 
    * - Ports
-     - Input delay
-     - Output delay
+     - Clock
+     - Mode func, input / output
+     - Mode shift, input / output
    * - ``mf_*``
-     - 380 ps
-     - 380 ps
-   * - ``ec_*``
-     - 450 ps
-     - 450 ps
+     - ``clk_core``
+     - 380 ps / 380 ps
+     - 2.0 ns / 2.0 ns
+   * - ``ec_ready``, ``ec_valid``, ``ec_data``
+     - ``clk_core``
+     - 450 ps / 450 ps
+     - 2.0 ns / 2.0 ns
+   * - ``scan_in[6:0]``, ``scan_out[6:0]``
+     - ``clk_core``
+     - 180 ps / 180 ps
+     - 2.0 ns / 2.0 ns
    * - ``cfg_*``
-     - 2.25 ns on clk_cfg
-     - 2.25 ns on clk_cfg
-   * - every port in mode shift
-     - 2.0 ns
-     - 2.0 ns
+     - ``clk_cfg``
+     - 2.25 ns / 2.25 ns
+     - 2.0 ns / 2.0 ns
+   * - ``scan_in[7]``, ``scan_out[7]``
+     - ``clk_cfg``
+     - 1.0 ns / 1.0 ns
+     - 2.0 ns / 2.0 ns
+   * - ``rst_core_n``, ``rst_cfg_n``
+     - their own
+     - at most 909 ps to the synchronizers, no hold check
+     - 2.0 ns, past the synchronizers
 
-Every input lands in a flop, and every output comes from one, except
-``ec_ready``, which drives the output register enable and the queue pop
-directly. The entropy coder must therefore deliver ``ec_ready`` within its
-450 ps budget in the same cycle.
+In mode shift both clocks run at 10 ns. Every input lands in a flop, and
+every output comes from one, except ``ec_ready``, which drives the output
+register enable and the queue pop directly. The entropy coder must therefore
+deliver ``ec_ready`` within its 450 ps budget in the same cycle.
+
+The SS model reads up to 29 ps more setup slack and up to 70 ps more hold
+slack than the block's own timing at these budgets (run r4, run record
+"Hand-off views from run r4"), so margins below that are judged by flat
+timing with the netlist and SPEF.
 
 Test
 ----
 
-Scan has eight chains, each from ``scan_in[k]`` to ``scan_out[k]``. Chains 0
-to 6 hold clk_core flops and chain 7 the clk_cfg flops. ASAP7's SDFH has only
-QN, so each stage inverts, and a chain of odd length returns the pattern
-inverted. In mode shift both clocks run at 100 MHz with ``scan_en`` and
-``scan_mode`` high. With ``scan_mode`` high the reset synchronizers pass the
-reset pins straight through.
+Scan has eight chains, each from ``scan_in[k]`` to ``scan_out[k]``, shifted
+in mode shift with ``scan_en`` and ``scan_mode`` high and both clocks at
+100 MHz. ASAP7's SDFH has only QN, so each stage inverts, and a chain of odd
+length returns the pattern inverted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Flops (run r4)
+   * - 0 to 5
+     - ``clk_core``
+     - 1,720 each
+   * - 6
+     - ``clk_core``
+     - 1,715 (returns inverted)
+   * - 7
+     - ``clk_cfg``
+     - 116
+
+With ``scan_mode`` high the reset synchronizers pass the reset pins straight
+through.
+
+Resets and configuration
+------------------------
+
+Each reset is asynchronous, synchronized inside the block in its own
+domain, and independent of the other. The interface specification, section
+Resets, gives what each does.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum low time
+     - First transfer after release
+   * - ``rst_core_n``
+     - 4 ``clk_core`` cycles
+     - ``mf_ready`` is high from the 66th ``clk_core`` edge after the
+       release, once the literal tables are cleared, so the 67th can take a
+       beat
+   * - ``rst_cfg_n``
+     - 4 ``clk_cfg`` cycles
+     - the next request once ``cfg_ack`` is low
+
+The configuration port is a four-phase handshake on ``clk_cfg``: the host
+raises ``cfg_req`` with ``cfg_write``, ``cfg_addr`` and ``cfg_wdata`` and
+holds them until ``cfg_ack`` rises, then drops ``cfg_req``, and the block
+drops ``cfg_ack``. Read data is valid while ``cfg_ack`` is high. An access
+takes 25 to 40 ns. The interface specification, section Configuration
+port, gives the rules when requests and resets meet.
 
 Hand-off views
 --------------
 
-``make views`` builds the GDS, the abstract LEF, Liberty for SS and FF (each
-written in a session of its own corner), the final netlist, SPEF and the SDC
-of both modes. None of them is committed.
+``make views`` builds ``build/bsu/views/`` from the final database, each
+timing view in an OpenROAD session of its own corner. The abstract, the pin
+order and both Liberty files are also committed in ``views/``, and every
+sign-off run compares them with the ones it has just built.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+     - Committed
+   * - ``bsu.gds``
+     - layout
+     - no
+   * - ``bsu.lef``
+     - abstract, written by ``flow/views.tcl``
+     - ``views/bsu.lef``
+   * - ``bsu_pins.csv``
+     - pin order
+     - ``views/bsu_pins.csv``
+   * - ``bsu_ss.lib``, ``bsu_ff.lib``
+     - timing models for mode func, from constraints without port drivers
+     - ``views/``
+   * - ``bsu.v``
+     - final netlist without fillers
+     - no
+   * - ``bsu_ss.spef``, ``bsu_ff.spef``
+     - parasitics; ASAP7 has one extraction rule set, so both are one
+       extraction
+     - no
+   * - ``bsu_func.sdc``, ``bsu_shift.sdc``
+     - constraints of both modes
+     - no
+   * - ``bsu_rules.rpt``
+     - rules report (reserved tracks, clock layers, padding)
+     - no
+
+The committed views come from run r4's final database. The Liberty models
+list VDD and VSS as plain input pins. ``make abstract-check`` tests the
+abstract and the pin order, and ``make views-commit`` copies the views of a
+new run into ``views/``.
+
+Open items
+----------
+
+The block is not signed off. These items stay open, each listed in
+``signoff/pending`` or below with its figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+   * - Static IR drop
+     - VDD 3.42% (21.5 mV) against 2%, run r5; 7.50% on run r4
+   * - Slew on estimator pins
+     - 48 pins up to 344.6 ps at SS (369.8 ps at FF) against 320 ps, run r4
+   * - DRC at the grid's M5 to M8 stacks
+     - 521 markers of M6.W.2 and 97 of V7.M7.EN.1 in 149 sampled windows,
+       runs r3 and r4
+   * - Clock insertion of ``clk_core``
+     - 312.2 to 394.5 ps at SS against 350 ps, run r4
+   * - Clock skew of ``clk_core``
+     - 82.3 ps at SS against 80 ps, run r4
+   * - Clock wiring off M5 and M6
+     - 2,838 trunk and branch pieces (6,547 um) and 12 leaf pieces above M4,
+       run r4
+   * - Views of the final run
+     - the committed views are run r4's until ``make views-commit`` after
+       the final sign-off run

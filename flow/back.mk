@@ -5,7 +5,7 @@ SIGNOFF_OUT := build/signoff/bsu
 # make signoff SIGNOFF_FLAGS=--record renews runs/signoff.csv
 SIGNOFF_FLAGS ?=
 
-.PHONY: cts route eco final gds views abstract-check views-commit rules clock-report design-figures figures signoff
+.PHONY: cts route eco final gds views abstract-check views-commit rules-tracks rules-padding rules-clock-layers rules clock-report design-figures figures signoff
 
 cts: $(BUILD)/4_cts.odb
 route: $(BUILD)/5_2_route.odb
@@ -111,9 +111,9 @@ $(VIEWS)/bsu_rules.rpt: $(BUILD)/6_final.odb scripts/rules_report.tcl
 
 views: $(VIEW_FILES)
 
-# The abstract in a small test top: a chip net on every reserved M7 track
-# of an R0 and an MY copy, then for each orientation a net to every pin
-# and two cells in the keep-out.
+# The abstract in a small test top: every reserved M7 track open over a
+# copy in each orientation on its grid, then for each orientation a net to
+# every pin and two cells in the keep-out, routed.
 # ABSTRACT and PINS choose other files. No prerequisites, so that a planted
 # fault is checked as it lies.
 ABSTRACT ?= $(BUILD)/bsu.lef
@@ -121,11 +121,23 @@ PINS ?= $(BUILD)/bsu_pins.csv
 abstract-check:
 	@mkdir -p $(LOGS)
 	@rm -f $(LOGS)/abstract_check.log
-	for part in tracks R0 MY; do \
+	for part in tracks R0 MX MY R180; do \
 	  PART=$$part ABSTRACT=$(ABSTRACT) PINS=$(PINS) openroad -no_init -exit scripts/check_abstract.tcl 2>&1 \
 	    | grep -v '^\[INFO' | tee -a $(LOGS)/abstract_check.log; \
 	done
-	@test `grep -c '^abstract check: PASS' $(LOGS)/abstract_check.log` -eq 3
+	@test `grep -c '^abstract check: PASS' $(LOGS)/abstract_check.log` -eq 5
+
+# One part of the rules report at a time, for the planted faults, because
+# make rules also fails on the open clock-layer item
+RULES_PART_rules-tracks := shapes on reserved M7 tracks
+RULES_PART_rules-padding := listed instances without padding
+RULES_PART_rules-clock-layers := trunk and branch wiring off\|leaf wiring above
+rules-tracks rules-padding rules-clock-layers:
+	@mkdir -p $(LOGS)
+	-openroad -no_init -exit scripts/rules_report.tcl 2>&1 | grep -v '^\[INFO' > $(LOGS)/$@.log
+	@grep -q '^rules report: \(PASS\|FAIL\)' $(LOGS)/$@.log || { cat $(LOGS)/$@.log; exit 1; }
+	@! grep '^FAIL .*\($(RULES_PART_$@)\)' $(LOGS)/$@.log
+	@echo "$@: PASS"
 
 # Committed views, renewed from the ones just built, which the sign-off
 # run compares with them

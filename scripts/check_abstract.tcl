@@ -59,8 +59,12 @@ set height [$master getHeight]
 # placement grid of each orientation and the keep-out
 set track_offset 0.016
 set track_pitch 0.256
-set grid {R0 {0.0 0.768} MY {0.048 0.256}}
-set row_grid 0.048
+set grid {
+  R0   {0.0 0.768 0.0 0.048}
+  MX   {0.0 0.768 0.024 0.048}
+  MY   {0.048 0.256 0.0 0.048}
+  R180 {0.048 0.256 0.024 0.048}
+}
 set keepout_size [dbu 30.0]
 
 set chip [odb::dbChip_create $db $tech]
@@ -91,8 +95,10 @@ proc router_markers {file} {
 proc route {layers report} {
   set_routing_layers -signal $layers
   file delete $report
-  if {[catch {global_route -allow_congestion -congestion_iterations 2} message]} {
-    fail "global route stopped: $message"
+  # The detailed router stalls in its set-up on guides through blocked
+  # space, so congestion left by the global router is a failure here.
+  if {[catch {global_route -congestion_iterations 10} message]} {
+    fail "global route left congestion or stopped: $message"
     return 0
   }
   if {[catch {detailed_route -output_drc $report -droute_end_iter 8 -verbose 0} message]} {
@@ -134,85 +140,123 @@ proc place_copy {name orient x y} {
   return $inst
 }
 
-# Origin of a copy on its orientation's grid, at or east of a position
+# Origin of a copy on its orientation's grid, at or beyond a position
 proc grid_x {orient from} {
   lassign [dict get $::grid $orient] offset step
+  set n [expr {int(ceil(($from - $offset) / $step - 1e-9))}]
+  dbu [expr {$offset + $n * $step}]
+}
+proc grid_y {orient from} {
+  lassign [dict get $::grid $orient] - - offset step
   set n [expr {int(ceil(($from - $offset) / $step - 1e-9))}]
   dbu [expr {$offset + $n * $step}]
 }
 
 if {$part eq "tracks"} {
   # Reserved tracks
-  # An R0 and an MY copy side by side with little room around them, and a
-  # chip net on every reserved track over each copy, routed on M6 and M7
-  # (the global router needs a layer of each direction). M6 is blocked over
-  # the copies, so a net can only cross on an M7 opening. The router finds
-  # no path on a track at the die's edge, so the copies stand 0.768 um in.
-  set margin [dbu 0.768]
-  set copies [list [place_copy u_r0 R0 [grid_x R0 0.768] $margin]]
-  set x [expr {double([[[lindex $copies 0] getBBox] xMax]) / $dbu}]
-  lappend copies [place_copy u_my MY [grid_x MY $x] $margin]
-  set die_y [expr {$height + 2 * $margin}]
-  $block setDieArea [odb::new_Rect 0 0 [expr {[[[lindex $copies 1] getBBox] xMax] + $margin}] $die_y]
-  source $platform_dir/openRoad/make_tracks.tcl
+  # A copy in each orientation on its grid. A chip wire on a reserved track
+  # must keep the layer's spacing to every M7 shape of the copy, over its
+  # whole height. The detailed router stalls in its set-up once a test net
+  # crosses the copy on M7 (seen with six nets), so the crossing is judged
+  # from the shapes.
+  set copies {}
+  set x 0.768
+  foreach orient {R0 MX MY R180} {
+    lappend copies [place_copy u_$orient $orient [grid_x $orient $x] 0]
+    set x [expr {double([[[lindex $copies end] getBBox] xMax]) / $dbu}]
+  }
 
-  set half_width [expr {[[$tech findLayer M7] getWidth] / 2}]
-  set pin_length [dbu 0.128]
-  set nets {}
-  foreach inst $copies {
-    set box [$inst getBBox]
-    set k [expr {int(ceil(([um [$box xMin]] - $track_offset) / $track_pitch))}]
-    for {set x [dbu [expr {$track_offset + $k * $track_pitch}]]} {$x < [$box xMax]} \
-        {set x [dbu [expr {$track_offset + [incr k] * $track_pitch}]]} {
-      set name [$inst getName]_track_$k
-      set net [odb::dbNet_create $block $name]
-      edge_pin $net ${name}_south M7 [list [expr {$x - $half_width}] 0 [expr {$x + $half_width}] $pin_length]
-      edge_pin $net ${name}_north M7 [list [expr {$x - $half_width}] [expr {$die_y - $pin_length}] \
-        [expr {$x + $half_width}] $die_y]
-      lappend nets [list $net $x]
+  set m7 [$tech findLayer M7]
+  set clearance [expr {[$m7 getWidth] / 2 + [$m7 getSpacing]}]
+  set shapes {}
+  foreach shape [$master getObstructions] {
+    if {[[$shape getTechLayer] getName] eq "M7"} {
+      lappend shapes [list [$shape xMin] [$shape xMax]]
     }
   }
-  puts "reserved tracks: [llength $nets] chip nets over [llength $copies] copies"
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      foreach shape [$mpin getGeometry] {
+        if {[[$shape getTechLayer] getName] eq "M7"} {
+          lappend shapes [list [$shape xMin] [$shape xMax]]
+        }
+      }
+    }
+  }
 
-  set report $report_dir/abstract_tracks_drc.rpt
-  if {[route M6-M7 $report]} {
-    set markers [router_markers $report]
-    if {$markers == 0} {
-      pass "router markers: none"
-    } elseif {$markers > 0} {
-      fail "router markers: $markers, in $report"
-    }
-    set off_track 0
-    set examples {}
-    foreach entry $nets {
-      lassign $entry net x
-      set covered 0
-      set straight 1
-      foreach shape [net_shapes $net] {
-        lassign $shape layer xmin ymin xmax ymax
-        if {$layer ne "M7" || ($xmin + $xmax) / 2 != $x} {
-          set straight 0
-          continue
-        }
-        set covered [expr {$covered + $ymax - $ymin}]
-      }
-      if {!$straight || $covered < $die_y} {
-        incr off_track
-        if {[llength $examples] < 5} {
-          lappend examples "[$net getName] at x [um $x]"
-        }
+  # Chip tracks over a copy, from the reserved ones or a number of M7
+  # pitches east of them, and those that its M7 shapes close
+  proc reserved_tracks {inst {shift 0}} {
+    set box [$inst getBBox]
+    set origin [$box xMin]
+    set placed {}
+    foreach shape $::shapes {
+      lassign $shape xmin xmax
+      if {[$inst getOrient] in {MY R180}} {
+        lappend placed [list [expr {$origin + $::width - $xmax}] [expr {$origin + $::width - $xmin}]]
+      } else {
+        lappend placed [list [expr {$origin + $xmin}] [expr {$origin + $xmax}]]
       }
     }
-    if {$off_track} {
-      fail "$off_track of [llength $nets] chip nets not straight across on their reserved track, first: [join $examples {; }]"
+    set starts {}
+    set reach {}
+    set furthest -1
+    foreach shape [lsort -integer -index 0 $placed] {
+      lappend starts [lindex $shape 0]
+      set furthest [expr {max($furthest, [lindex $shape 1])}]
+      lappend reach $furthest
+    }
+    set offset [expr {$::track_offset + $shift * 0.064}]
+    set k [expr {int(ceil(([um [$box xMin]] - $offset) / $::track_pitch))}]
+    set count 0
+    set closed {}
+    for {set x [dbu [expr {$offset + $k * $::track_pitch}]]} {$x < [$box xMax]} \
+        {set x [dbu [expr {$offset + [incr k] * $::track_pitch}]]} {
+      incr count
+      set last [lsearch -sorted -integer -bisect $starts [expr {$x + $::clearance - 1}]]
+      if {$last >= 0 && [lindex $reach $last] > $x - $::clearance} {
+        lappend closed [um $x]
+      }
+    }
+    list $count $closed
+  }
+
+  foreach inst $copies {
+    lassign [reserved_tracks $inst] count closed
+    set name "[$inst getOrient] copy at x [um [[$inst getBBox] xMin]] um"
+    if {$count == 0} {
+      fail "$name: no reserved track crosses it"
+    } elseif {[llength $closed]} {
+      fail "$name: [llength $closed] of $count reserved M7 tracks closed, first at x [join [lrange $closed 0 4] {, }] um"
     } else {
-      pass "every chip net crosses its copy on its reserved M7 track"
+      pass "$name: all $count reserved M7 tracks open across the copy"
     }
+
+    # The block routes on the other three tracks in four, so an abstract
+    # that leaves them open hides its wires
+    set open 0
+    foreach shift {1 2 3} {
+      lassign [reserved_tracks $inst $shift] count closed
+      incr open [expr {$count - [llength $closed]}]
+    }
+    if {$open} {
+      fail "$name: $open of the block's own M7 tracks open in the abstract"
+    }
+  }
+
+  # An MY copy on the R0 grid must miss the chip's tracks, or the grids
+  # of the integration notes are not needed
+  set off_grid [place_copy u_my_off MY [grid_x R0 $x] 0]
+  lassign [reserved_tracks $off_grid] count closed
+  if {[llength $closed] == $count} {
+    pass "MY copy on the R0 grid at x [um [[$off_grid getBBox] xMin]] um: all $count chip tracks closed, so MY needs its own grid"
+  } else {
+    fail "MY copy on the R0 grid: only [llength $closed] of $count chip tracks closed"
   }
   finish
 }
 
-if {$part ni {R0 MY}} {
+if {![dict exists $grid $part]} {
   fail "unknown part $part"
   finish
 }
@@ -222,12 +266,20 @@ if {$part ni {R0 MY}} {
 # edges. Every signal pin gets a net to the die's edge, on the chip's
 # nearest track of the pin's layer, and two cells stand in the keep-out.
 set margin 20.0
-set y [dbu [expr {ceil($margin / $row_grid) * $row_grid}]]
-set inst [place_copy u_$part $part [grid_x $part $margin] $y]
+set inst [place_copy u_$part $part [grid_x $part $margin] [grid_y $part $margin]]
 set box [$inst getBBox]
 set die [list 0 0 [expr {[$box xMax] + [dbu $margin]}] [expr {[$box yMax] + [dbu $margin]}]]
 $block setDieArea [odb::new_Rect {*}$die]
 source $platform_dir/openRoad/make_tracks.tcl
+
+# A copy mirrored in x brings its south pins off the chip's M5 tracks, so
+# the chip adds an M5 track pattern through them
+set mirrored [expr {$part in {MY R180}}]
+if {$mirrored} {
+  set pin_offset [expr {fmod([um [$box xMax]] - 0.012, 0.048)}]
+  make_tracks M5 -x_offset $pin_offset -x_pitch 0.048 -y_offset 0.012 -y_pitch 0.048
+  puts [format "extra M5 tracks at x offset %.3f um" $pin_offset]
+}
 
 # Pin order against the abstract
 set in [open $pin_file]
@@ -344,24 +396,32 @@ foreach iterm [$inst getITerms] {
       set shape [list [expr {[lindex $die 2] - $pin_length}] [expr {$y - $half}] [lindex $die 2] [expr {$y + $half}]]
     }
   } else {
+    if {$mirrored} {
+      set offset $pin_offset
+    }
     set x [dbu [expr {round(([um [$pin xCenter]] - $offset) / $step) * $step + $offset}]]
-    set shape [list [expr {$x - $half}] 0 [expr {$x + $half}] $pin_length]
+    if {[$pin yMin] == [$box yMin]} {
+      set shape [list [expr {$x - $half}] 0 [expr {$x + $half}] $pin_length]
+    } else {
+      set shape [list [expr {$x - $half}] [expr {[lindex $die 3] - $pin_length}] [expr {$x + $half}] [lindex $die 3]]
+    }
   }
   edge_pin $net test_$name $layer $shape
   lappend nets $net
 }
 
 # Two cells in the keep-out, at its inner corner and its middle, each
-# wired to pins on the die's north edge
-set keepout_x [expr {$part eq "R0" ? [$box xMax] - $keepout_size : [$box xMin]}]
-set keepout_y [expr {[$box yMax] - $keepout_size}]
+# wired to pins on the die's edge beyond the keep-out
+set east [expr {$part in {R0 MX}}]
+set north [expr {$part in {R0 MY}}]
+set keepout_x [expr {$east ? [$box xMax] - $keepout_size : [$box xMin]}]
+set keepout_y [expr {$north ? [$box yMax] - $keepout_size : [$box yMin]}]
 set cell_master [$db findMaster BUFx2_ASAP7_75t_R]
 set site_x [dbu 0.054]
 set site_y [dbu 0.27]
-set places [list [list [dbu 1.0] [dbu 1.0]] [list [expr {$keepout_size / 2}] [expr {$keepout_size / 2}]]]
-if {$part eq "MY"} {
-  set places [list [list [expr {$keepout_size - [dbu 2.0]}] [dbu 1.0]] [lindex $places 1]]
-}
+set inner [list [expr {$east ? [dbu 1.0] : $keepout_size - [dbu 2.0]}] \
+  [expr {$north ? [dbu 1.0] : $keepout_size - [dbu 2.0]}]]
+set places [list $inner [list [expr {$keepout_size / 2}] [expr {$keepout_size / 2}]]]
 set index 0
 foreach place $places {
   lassign $place dx dy
@@ -374,8 +434,9 @@ foreach place $places {
     set net [odb::dbNet_create $block keepout_${index}_$pin]
     [$cell findITerm $pin] connect $net
     set pin_x [dbu [expr {round(([um $x] + ($pin eq "A" ? -1.0 : 1.0) - 0.012) / 0.048) * 0.048 + 0.012}]]
-    edge_pin $net keepout_${index}_$pin M5 [list [expr {$pin_x - [dbu 0.012]}] [expr {[lindex $die 3] - $pin_length}] \
-      [expr {$pin_x + [dbu 0.012]}] [lindex $die 3]]
+    set pin_y [expr {$north ? [lindex $die 3] - $pin_length : 0}]
+    edge_pin $net keepout_${index}_$pin M5 [list [expr {$pin_x - [dbu 0.012]}] $pin_y \
+      [expr {$pin_x + [dbu 0.012]}] [expr {$pin_y + $pin_length}]]
     lappend nets $net
   }
   incr index

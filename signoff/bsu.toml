@@ -94,3 +94,58 @@ built = "build/bsu/bsu_ss.lib"
 [[rebuilt]]
 committed = "views/bsu_ff.lib"
 built = "build/bsu/bsu_ff.lib"
+
+# Our own layout checks, each shown failing on a planted fault. The clock
+# checks run only with --release: they already fail on the open
+# clock_insertion, clock_skew and clock_layers items, so a planted fault
+# can't be told apart until those close, and the clock report is slow.
+[[fault]]
+name = "block_wire_on_reserved_track"
+build = "openroad -no_init -exit tests/cases/faults/reserved_track.tcl"
+command = "make rules-tracks"
+says = "shapes on reserved M7 tracks"
+needs = ["build/bsu/6_final.odb"]
+
+[[fault]]
+name = "flop_without_padding"
+build = "openroad -no_init -exit tests/cases/faults/padding.tcl"
+command = "make rules-padding"
+says = "listed instances without padding"
+needs = ["build/bsu/6_final.odb"]
+
+[[fault]]
+name = "clock_trunk_on_m3"
+build = "openroad -no_init -exit tests/cases/faults/clock_layer.tcl"
+command = "make rules-clock-layers"
+says = "trunk and branch wiring off M5 and M6"
+needs = ["build/bsu/6_final.odb"]
+release = true
+
+[[fault]]
+name = "late_clock_root"
+build = "openroad -no_init -exit tests/cases/faults/clock_delay.tcl"
+command = "MODE=func CORNER=ss openroad -no_init -exit scripts/clock_report.tcl"
+says = "clk_core insertion"
+needs = ["build/bsu/6_final.odb", "build/bsu/6_final.spef"]
+release = true
+
+[[fault]]
+name = "late_clock_leaf"
+build = "FAULT_AT=flop openroad -no_init -exit tests/cases/faults/clock_delay.tcl"
+command = "MODE=func CORNER=ss openroad -no_init -exit scripts/clock_report.tcl"
+says = "clk_core skew"
+needs = ["build/bsu/6_final.odb", "build/bsu/6_final.spef"]
+release = true
+
+[[fault]]
+name = "pin_on_north_edge"
+build = "openroad -no_init -exit tests/cases/faults/pin_side.tcl"
+command = "openroad -no_init -exit scripts/check_floorplan.tcl"
+says = "pins off their side"
+needs = ["build/bsu/2_floorplan.odb", "build/bsu/3_place.odb"]
+
+[[fault]]
+name = "bloated_abstract"
+build = "cp tests/cases/abstract/bsu_bloated.lef build/bsu/bsu.lef"
+command = "make abstract-check"
+says = "reserved M7 tracks closed"
