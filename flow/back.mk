@@ -174,7 +174,7 @@ figures: $(BUILD)/6_final.odb
 signoff: $(BUILD)/6_final.gds $(BUILD)/bsu_ff.lib
 	@failed=""; \
 	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || failed="$$failed signoff"; \
-	for target in rules clock-report design-figures xcheck; do \
+	for target in rules clock-report design-figures abstract-check xcheck; do \
 	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \
 	$(MAKE) --no-print-directory scan-sim SCAN_DB=$(BUILD)/6_final.odb || failed="$$failed scan-sim"; \
