@@ -61,8 +61,11 @@ puts "eco: largest tie-cell fanout $tie_fanout"
 # Extraction drops the router's patch shapes from the database in memory,
 # and the GDS then lacks them (run r3: 20 M2 shapes). So a database is never
 # saved after extraction: with nothing to repair the routed one is copied.
-if {$setup >= 0 && $hold >= 0 && $tie_fanout <= $tie_limit} {
-  puts "eco: setup, hold and tie fanout met on the extracted routing, nothing to repair"
+# The block is placed eight times and timed flat at the top, where hold
+# inside a block read 4 to 6 ps worse than alone, so 10 ps of setup and
+# hold must be left.
+if {$setup >= 10 && $hold >= 10 && $tie_fanout <= $tie_limit} {
+  puts "eco: setup and hold at least 10 ps and tie fanout met on the extracted routing, nothing to repair"
   file copy -force $build_dir/5_2_route.odb $build_dir/5_3_eco.odb
   exit
 }

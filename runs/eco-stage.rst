@@ -3,22 +3,23 @@ Timing ECO without a full reroute
 
 The timing ECO stage (``flow/eco.tcl``) reads the routed database
 ``5_2_route``, times it on extracted parasitics at SS and FF, and writes
-``5_3_eco``. Up to run r5 it took every signal wire off and routed the block
-globally and in detail again after repair. Each such route moved setup at SS
-by up to 19 ps and hold at FF by up to 12 ps, so the 15 ps margins that
+``5_3_eco``. When it repairs, it takes every signal wire off and routes the
+block globally and in detail again. Each such route moved setup at SS by up
+to 19 ps and hold at FF by up to 12 ps (run r3), so the 15 ps margins that
 repair had bought were spent again by the route that followed it.
 
-The stage now keeps the routing of every net that repair does not touch.
-The global-route guides stay in the routed database, so the stage opens an
-incremental global route on them, repairs on the extracted parasitics,
-legalizes only new and resized cells (every other cell is locked for
-``detailed_placement``), takes the wires off the nets whose cells or pins
-changed, closes the incremental global route and runs the detailed router
-on what is left open. The stage still copies ``5_2_route`` when nothing
-needs repair, and it still saves no database after extraction in the same
-session, because extraction drops the router's patch shapes. The routed
-database is therefore extracted by a second OpenROAD session that the stage
-starts, and the stage extracts its own result only after saving it.
+Runs e1 to e3 tried a version of the stage that keeps the routing of every
+net that repair does not touch. The global-route guides stay in the routed
+database, so it opened an incremental global route on them, repaired on the
+extracted parasitics, legalized only new and resized cells (every other cell
+locked for ``detailed_placement``), took the wires off the nets whose cells
+or pins changed, closed the incremental global route and ran the detailed
+router on what was left open. The routed database was extracted by a second
+OpenROAD session, because extraction drops the router's patch shapes from the
+session that saves. Its route did not close (below), so that version is not
+the flow's stage, which still reroutes the block. The flow now repairs to
+margins at global route instead, so that the routed block needs no ECO (run
+r6).
 
 Runs e1 to e3
 -------------
@@ -30,7 +31,7 @@ func with ``scan_en`` and ``scan_mode`` free, as in the repair. Run e1
 repaired hold without a setup margin, which pulled setup at SS from
 +17.6 ps down to +2.8 ps, and was stopped during its route. Hold repair now
 keeps 15 ps of setup too. Run e2 stopped on a wrong report path after its
-route. Run e3 is the stage as committed.
+route. Run e3 is the last version tried.
 
 .. list-table::
    :header-rows: 1
@@ -95,8 +96,8 @@ included, and stopped with::
 Open
 ----
 
-* The route after the ECO does not close on r5, so the stage stops with an
-  error and writes no ``5_3_eco``; setup and hold after the ECO's route,
+* The route of the incremental version does not close on r5, so it stopped
+  with an error and wrote no ``5_3_eco``; setup and hold after the ECO's route,
   its marker count and a comparison with the full reroute (about 29
   minutes and 16.5 GB, setup moved by up to 19 ps) are not measured.
 * 2,682 endpoints are under the 15 ps hold margin at FF, the worst of them
@@ -161,11 +162,9 @@ wires, and r4's ECO rerouted the whole block and then ran ``repair_timing``
 alone. On r5's routed database the same check finds 11 pins over, at
 ``place3127``, ``place3128`` and the segment store, up to 328.3 ps.
 
-The ECO stage now runs ``repair_design -slew_margin 10 -cap_margin 10`` on
-the extracted parasitics ahead of timing repair, and it no longer takes the
-database as it is while any pin is over the slew or capacitance limit. On
-r5 that took 4 buffers and 1 resize and left no pin over at either corner
-on the estimate. The cause lies earlier, though: the global route step
-should run ``repair_design`` with a slew margin on its routed estimate
-before timing repair, so that the nets come to the detailed route already
-within the limit and the ECO has little to add.
+The incremental version ran ``repair_design -slew_margin 10 -cap_margin 10``
+on the extracted parasitics ahead of timing repair. On r5 that took 4
+buffers and 1 resize and left no pin over at either corner on the estimate.
+The cause lies earlier, though, so the global route step now runs
+``repair_design`` with the same margins on its routed estimate before timing
+repair, and the nets come to the detailed route already within the limit.
