@@ -4,7 +4,8 @@ Design review
 The plan was reviewed before design work by reading it against the
 requirements. Each fault below was shown with a failing case, and the plan was
 fixed before the RTL was written. A second reading of the plan added S1 and
-S2. The last column names the test or run that covers each case.
+S2. A reading of the first full pass (runs r3 and r4) added C1 to C8 and H1
+to H3. The last column names the test or run that covers each case.
 
 .. list-table::
    :header-rows: 1
@@ -177,3 +178,79 @@ S2. The last column names the test or run that covers each case.
      - ``make abstract-check`` passes on the abstract of run r4 and fails
        on ``tests/cases/abstract/bsu_bloated.lef``; fault
        ``bloated_abstract``; ``signoff run --only rebuilt``
+   * - C1
+     - The tree builder balances every branch to its deepest, the
+       estimator's gate of 2,024 registers under four levels, and pads the
+       free registers behind delay buffers: 312.2 to 394.5 ps of insertion
+       and 82.3 ps of skew at SS on run r4, against 350 and 80 ps.
+     - high
+     - Own tree for ``clk_core`` (specification, section Clock tree): equal
+       stages, groups by location within set spans, clock gates cloned to
+       drive at most 8 leaves, macros on leaf buffers of their own, early
+       drivers moved to slower flavours. The clock report gives insertion
+       and skew at SS over every register and macro clock pin, split at the
+       leaf drivers.
+     - runs t1 to t15 (run record "Clock tree design"); ``make
+       clock-report`` on the routed block
+   * - C2
+     - 2,838 wire pieces of the tree's trunk and branch nets lie off M5 and
+       M6 on run r4.
+     - high
+     - 2,763 of the 2,817 pieces measured on r4 lie within 2 um of a pin of
+       their net, on M2 to M4, 1 to 5 um long, where global route gives
+       those nets the lower layers only in each pin's 0.57 um cell: the
+       detailed router leaves the guides to reach the tree cells' pins. The
+       own tree has fewer such nets and pins; the router's pin access is
+       not changed.
+     - ``make rules`` on the routed block (clock layers)
+   * - C3
+     - The ECO stage takes every signal wire off and routes again, so each
+       pass moves setup at SS by up to 19 ps and hold at FF by up to 12 ps.
+     - medium
+     - An incremental stage that keeps untouched nets was tried (runs e1 to
+       e3) and left 108 router markers, so it is not adopted. Margins are
+       now repaired at global route, so that the routed block needs no ECO.
+     - run records "Timing ECO without a full reroute" and r6
+   * - C4
+     - A block placed eight times and timed flat at the top reads hold 4 to
+       6 ps worse inside the block than alone, and r4 left 4.7 ps of setup
+       and 2.6 ps of hold.
+     - high
+     - Global route repairs setup to 15 ps and hold to 20 ps, and the ECO
+       stage repairs whenever either is under 10 ps.
+     - sign-off timing of the final run, both modes
+   * - C5
+     - r4's worst setup path went through a hold buffer into a store macro's
+       ``wd_in[4]``, the macros being clocked by a tree of their own.
+     - medium
+     - Every macro hangs on a leaf buffer of the register tree, so its clock
+       arrives within the registers' skew and its inputs need less hold
+       padding.
+     - worst setup and hold paths of the final run
+   * - C6
+     - VDD drop is 3.42% at lane 0's literal table on run r5, fed through
+       M8 from the nearest VDD M9 strap 10 um away, against 2%.
+     - high
+     - The grid is sized on the sign-off command's figures (8.04 mW a table,
+       0.401 ohm a square on M8 and M9): M8 of each net every 5.4 um, M9
+       pins every 2.688 um, table straps every 0.512 um.
+     - run g1 (0.87% VDD, 0.82% VSS on r5's routing); ir check of the final
+       run
+   * - C7
+     - M6.W.2 (521) and V7.M7.EN.1 (97) markers on the grid's M5 to M8
+       stacks on runs r3 and r4.
+     - high
+     - The M6 pad of a full stack was 1.54 um tall against 640 nm, and the
+       V7 array had a row more than the V6 array. Both connections to M8 now
+       take six via rows.
+     - run g1 (kit deck on the whole die, grid only and routed copy); drc
+       check of the final run
+   * - C8
+     - 48 estimator pins at SS (57 at FF) exceed Liberty's 320 ps on r4, on
+       four nets, two of them BUFx10 trees of 96 and 71 loads sized on
+       placement estimates.
+     - medium
+     - Global route runs ``repair_design`` with 10% slew and capacitance
+       margins on its routed estimate before timing repair.
+     - run record "Timing ECO without a full reroute" (the nets); electrical
+       check of the final run

@@ -113,4 +113,22 @@ trunk level, and still end 17 ps earlier with 25 ps less skew::
              leaf driver and wire 13.5 to 40.8 ps
              worst slew 93.2 ps at clock_trunk_11/A, over 14963 tree pins
 
-The figures after routing and extraction are in the run table (run r6).
+Routed and extracted
+--------------------
+
+The flow's tree of t15's settings was routed on the present grid (the first
+route of run r6, with global-route margins of 5 ps for setup and 10 ps for
+hold) and extracted by the flow's rule set. As on r4, the routed tree is
+faster than its estimate, by about 45 ps::
+
+    clk_core 12065 sinks, 12065 timed, insertion 254.9 to 303.0 ps, skew 48.1 ps
+             trunk to the leaf drivers 233.9 to 270.5 ps (20.7 ps of it at clock_root_1/A),
+             leaf driver and wire 13.4 to 42.8 ps
+             worst slew 68.6 ps at clock_trunk_11/A, over 14963 tree pins
+    clock report: PASS
+
+Insertion is 47 ps and skew 32 ps inside the specification's limits. The
+tree's trunk and branch nets left M5 and M6 in 122 pieces (r4: 2,838), 102
+of them on M4, and 107 of the 122 within 2 um of a pin of their net, where
+the router offsets its way down to a tree cell's pin sideways on M4. That
+part of the rules report stays open.
