@@ -45,7 +45,12 @@ repair_design
 repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes 4000
 report_corners cts_setup
 unset_dont_use [get_lib_cells */HB*]
-repair_timing -hold -hold_margin 10
+# Global route and detailed route each take a few ps of hold at FF off the
+# short scan paths (on run r6, 3.6 and 9.3 ps), and 10 ps must be left after
+# the route. Hold repair of thousands of endpoints on global-route
+# parasitics did not finish in 20 minutes, so the margin is bought here, on
+# placement parasitics.
+repair_timing -hold -hold_margin 25 -setup_margin 5
 
 detailed_placement
 check_placement -verbose
