@@ -198,10 +198,11 @@ to H3. The last column names the test or run that covers each case.
      - high
      - 2,763 of the 2,817 pieces measured on r4 lie within 2 um of a pin of
        their net, on M2 to M4, 1 to 5 um long, where global route gives
-       those nets the lower layers only in each pin's 0.57 um cell: the
-       detailed router leaves the guides to reach the tree cells' pins. The
-       own tree has fewer such nets and pins; the router's pin access is
-       not changed.
+       those nets the lower layers only in each pin's 0.57 um cell. The own
+       tree has fewer such nets (122 pieces on run r6a). The rest are the
+       detailed router leaving its guides: an M4 bridge where a horizontal
+       M6 run is blocked, and M3 between the clock pins of gates in
+       adjacent rows. Not yet fixed.
      - ``make rules`` on the routed block (clock layers)
    * - C3
      - The ECO stage takes every signal wire off and routes again, so each
@@ -225,7 +226,10 @@ to H3. The last column names the test or run that covers each case.
      - medium
      - Every macro hangs on a leaf buffer of the register tree, so its clock
        arrives within the registers' skew and its inputs need less hold
-       padding.
+       padding. On run r6a the worst path into a store macro has no delay
+       cell; its 128-load select is buffered in two stages (74 and 55
+       loads), and the macro's clock arrives 36 ps before the launching
+       register's.
      - worst setup and hold paths of the final run
    * - C6
      - VDD drop is 3.42% at lane 0's literal table on run r5, fed through

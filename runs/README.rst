@@ -196,3 +196,36 @@ ideal clocks until the tree is built.
      -
      -
      - Power grid for the literal tables
+   * - t1 to t15, own clock tree on placed databases, stopped after the tree
+     - 6ac95b1
+     - clock tree
+     - -18.7 (t15, before repair)
+     - -84.7
+     -
+     -
+     -
+     -
+     -
+     - Clock tree design
+   * - e1 to e3, incremental ECO on r5's routing
+     - 6ac95b1
+     - ECO route, not closed
+     - +16.5 (estimate after repair)
+     - 0
+     - +25.3 (SS), +15.0 (FF), estimate after repair
+     -
+     - 108 router markers left
+     - r5 and about 2,660 hold cells
+     -
+     - Timing ECO without a full reroute
+   * - r6a, own tree routed, global-route margins of 5 ps setup and 10 ps hold
+     - 6ac95b1
+     - detailed route
+     - +5.1 (extracted)
+     - 0
+     - +23.5 (SS), +0.7 (FF), extracted
+     - 0
+     - 0 (router)
+     -
+     -
+     - Clock tree design

@@ -129,6 +129,14 @@ faster than its estimate, by about 45 ps::
 
 Insertion is 47 ps and skew 32 ps inside the specification's limits. The
 tree's trunk and branch nets left M5 and M6 in 122 pieces (r4: 2,838), 102
-of them on M4, and 107 of the 122 within 2 um of a pin of their net, where
-the router offsets its way down to a tree cell's pin sideways on M4. That
-part of the rules report stays open.
+of them on M4, and 107 of the 122 within 2 um of a pin of their net. Two
+kinds were found among those read one by one. On ``clock_branch_net_10`` a
+horizontal run on M6 at y = 90.0 um stops at x = 79.85 um and starts again at
+82.70 um, and the router bridges the gap with 2.9 um of M4 between two M5
+stubs: M5 runs north and south only, so a horizontal detour that M6 can't
+take goes to M4. On ``clock_branch_net_41`` two clock gates stand in
+adjacent rows 1.1 um apart, and the router joins their clock pins directly
+with 1.1 um of M3 instead of going up to M5 and down again. The global
+route's guides allow M1 to M4 only in each pin's 0.57 um cell, so both kinds
+are the detailed router leaving its guides. That part of the rules report
+stays open.
