@@ -6,8 +6,8 @@ times on the chip. These notes give what the top level needs to place,
 route, power, clock and time it. The ports and their behaviour are in the
 interface specification, and the reasoning behind the floorplan is in the
 specification, section Floorplan. Each figure names the run that made it.
-The final sign-off run has not been made yet, so the figures come from runs
-r4 and r5.
+The figures come from run r7, the last sign-off run, unless another run is
+named; the pins and chains were the same on run r4.
 
 Outline and keep-out
 --------------------
@@ -96,7 +96,7 @@ The west and east pins are on M4 and the south pins on M5, 24 nm wide and
 0.24 um deep, each on a track. The north edge has no pins. The pin order
 (``views/bsu_pins.csv``) gives every pin with its edge, layer, position and
 direction, the west and east edges from south to north and the south edge
-from west to east. Positions below are pin centres of run r4.
+from west to east. Positions below are pin centres of runs r4 and r7, which are equal.
 
 .. list-table::
    :header-rows: 1
@@ -125,19 +125,20 @@ from west to east. Positions below are pin centres of run r4.
 Power
 -----
 
-VDD and VSS are pins on M9 straps, 1.6 um wide, from y = 2.151 um up to
-302.709 um (VDD) or 302.409 um (VSS). VDD straps start at x = 16.112 um and
-VSS straps at 5.360 um, each net every 21.504 um (10 VDD, 11 VSS). The two
-straps east of the keep-out's west edge stop at y = 273.560 um. M8 straps of
-1.6 um, each net every 10.8 um, lie below them and are obstructions in the
-abstract, so the chip reaches the block only through the M9 pins.
+VDD and VSS are pins on M9 straps, 1.6 um wide, 42 of each net, from
+y = 2.151 um up to 302.409 um. VSS straps start at x = 5.360 um and VDD
+straps at 8.048 um, each net every 5.376 um, so the two nets alternate every
+2.688 um. The straps east of the keep-out's west edge stop below it. M8
+straps of 1.6 um, one of each net every 5.4 um, lie below them and are
+obstructions in the abstract, so the chip reaches the block only through the
+M9 pins.
 
-On the sign-off workload the block draws 155.5 mW at 0.63 V (run r4), so
-each rail carries about 247 mA. The block's own static drop was 7.5% on VDD
-and 7.4% on VSS at the literal tables in run r4. The grid of run r5 brought
-VDD to 3.42% (21.5 mV) and VSS within 2%, measured before its timing ECO.
-The limit of 2% of 0.63 V (12.6 mV) is shared with the top level, because
-the drops of the two levels add, so the block's share is still open.
+On the sign-off workload the block draws 154.2 mW at 0.63 V (run r7), so
+each rail carries about 245 mA. The block's own static drop at SS is 1.02%
+(6.45 mV) on VDD and 1.05% (6.61 mV) on VSS, worst at the clock buffer of a
+literal table, with ideal supplies at the M9 pins (run r7). The limit of 2%
+of 0.63 V (12.6 mV) is shared with the top level, since the drops of the two
+levels add, so the top has about 6 mV left on each rail.
 
 Routing over the block
 ----------------------
@@ -168,22 +169,23 @@ models give as ``min_clock_tree_path`` and ``max_clock_tree_path``.
      - Skew at SS (ps)
      - Skew at FF (ps)
    * - ``clk_core``
-     - 312.2 to 394.5
-     - 208.1 to 266.7
-     - 82.3
-     - 58.6
+     - 253.9 to 310.8
+     - 169.8 to 222.4
+     - 56.9
+     - 52.5
    * - ``clk_cfg``
-     - 66.0 to 69.6
-     - 40.6 to 44.3
-     - 3.6
-     - 3.7
+     - 67.0 to 69.1
+     - 41.6 to 43.7
+     - 2.1
+     - 2.1
 
 These are the arrivals at every register and macro clock pin in mode func
-(``scripts/clock_report.tcl``, run r4). The sign-off command read a mean
-arrival of 323.0 ps for ``clk_core`` at the port registers at SS. The
-``clk_core`` insertion and skew at SS are over the plan's 350 ps and 80 ps.
-The SS model gives ``clk_core`` a clock tree path of 261.9 to 385.7 ps, and
-the FF model 183.8 to 258.7 ps (run r4).
+(``scripts/clock_report.tcl``, run r7), including about 20 ps at SS from the
+constraints' driving cell to the root buffer. The sign-off command read a
+mean arrival of 258.4 ps for ``clk_core`` at the port registers at SS, and
+a port skew of 28.2 ps. The models are written without the port's driving
+cell, and give ``clk_core`` a clock tree path of 211.0 to 297.9 ps in the SS
+model and 148.1 to 219.0 ps in the FF model (run r7, rise and fall).
 
 Timing at the ports
 -------------------
@@ -246,7 +248,7 @@ length returns the pattern inverted.
 
    * - Chain
      - Clock
-     - Flops (run r4)
+     - Flops (runs r4 and r7)
    * - 0 to 5
      - ``clk_core``
      - 1,720 each
@@ -329,7 +331,7 @@ sign-off run compares them with the ones it has just built.
      - rules report (reserved tracks, clock layers, padding)
      - no
 
-The committed views come from run r4's final database. The Liberty models
+The committed views come from run r7's final database. The Liberty models
 list VDD and VSS as plain input pins. ``make abstract-check`` tests the
 abstract and the pin order, and ``make views-commit`` copies the views of a
 new run into ``views/``.
@@ -338,27 +340,18 @@ Open items
 ----------
 
 The block is not signed off. These items stay open, each listed in
-``signoff/pending`` or below with its figure.
+``signoff/pending`` or below with its figure (run r7).
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Figure
-   * - Static IR drop
-     - VDD 3.42% (21.5 mV) against 2%, run r5; 7.50% on run r4
-   * - Slew on estimator pins
-     - 48 pins up to 344.6 ps at SS (369.8 ps at FF) against 320 ps, run r4
-   * - DRC at the grid's M5 to M8 stacks
-     - 521 markers of M6.W.2 and 97 of V7.M7.EN.1 in 149 sampled windows,
-       runs r3 and r4
-   * - Clock insertion of ``clk_core``
-     - 312.2 to 394.5 ps at SS against 350 ps, run r4
-   * - Clock skew of ``clk_core``
-     - 82.3 ps at SS against 80 ps, run r4
+   * - Slew on the test enables of five clock-gate clones
+     - up to 363.8 ps at FF against 320 ps; the ECO stage now repairs slew
+       with margins, not yet run
    * - Clock wiring off M5 and M6
-     - 2,838 trunk and branch pieces (6,547 um) and 12 leaf pieces above M4,
-       run r4
-   * - Views of the final run
-     - the committed views are run r4's until ``make views-commit`` after
-       the final sign-off run
+     - 131 trunk and branch pieces (335.0 um); no leaf piece above M4
+   * - Hold margin for flat timing at the top
+     - +2.6 ps at FF against the 10 ps wanted, so a top that reads hold in
+       the block 4 to 6 ps worse than alone can miss it

@@ -568,6 +568,10 @@ ahead of the tree's latest are moved to a slower threshold flavour (SLVT to
 LVT to RVT), which keeps the footprint and the load, in up to four rounds.
 ``clk_cfg`` (118 registers) keeps the tree builder's tree.
 
+On the routed block of run r7 the clock report reads 253.9 to 310.8 ps of
+insertion and 56.9 ps of skew at SS over all 12,065 register and macro clock
+pins, and 169.8 to 222.4 ps and 52.5 ps at FF.
+
 The clock wiring estimate uses M5's resistance, 19 ohm/um, where the
 platform's default is 51 ohm/um. On run r4 the estimate at the tree read 12 to 13%
 more insertion than the extracted routing.

@@ -229,3 +229,14 @@ ideal clocks until the tree is built.
      -
      -
      - Clock tree design
+   * - r7, make signoff from a clean clone of 29379de
+     - 6ac95b1
+     - sign-off verdict (FAIL)
+     - +19.2
+     - 0
+     - +29.7 (SS), +2.6 (FF)
+     - 0
+     - 0 (router); 0 judged in the DRC deck
+     - 77,570
+     - 55.3%
+     - Sign-off run on the own clock tree

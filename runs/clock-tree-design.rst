@@ -140,3 +140,8 @@ with 1.1 um of M3 instead of going up to M5 and down again. The global
 route's guides allow M1 to M4 only in each pin's 0.57 um cell, so both kinds
 are the detailed router leaving its guides. That part of the rules report
 stays open.
+
+The sign-off run r7 (clean clone, global-route margins of 15 ps for setup
+and 20 ps for hold, hold repaired to 25 ps at the tree) read 253.9 to 310.8
+ps and 56.9 ps at SS, and 131 pieces off M5 and M6 (run record "Sign-off run
+on the own clock tree").

@@ -9,37 +9,35 @@ on to the entropy coder in their original order, with a flag on the last
 sequence of each partition. It is one flat hard macro on ASAP7 at 1.1 GHz
 with 20 SRAM macros, placed eight times on the chip.
 
-<img src="doc/figures/bsu_routed.png" alt="Routed layout" width="300"> <img src="doc/figures/bsu_congestion.png" alt="Global-route congestion" width="300">
+<img src="doc/figures/bsu_routed.png" alt="Routed layout" width="300"> <img src="doc/figures/bsu_clock_tree.png" alt="Clock tree" width="300">
 
-Left, the routed layout of run r4: the six sequence-buffer strips along the
+Left, the routed layout of run r7: the six sequence-buffer strips along the
 north edge, the eight literal tables in the south-west, the six
 segment-store macros along the south edge and the keep-out in the
-north-east corner. Right, the global-route congestion map of the same
-placement (runs r3 and r4), which has no overflow. Both are made by the
-flow and scaled by `make figures`.
+north-east corner. Right, the clock nets of the same layout over the cells,
+with the ``clk_core`` root at the south-edge pin. The global-route
+congestion map (`doc/figures/bsu_congestion.png`, no overflow) and the VDD
+drop map at SS (`doc/figures/bsu_ir_vdd_ss.png`, worst 1.02%) are of the same
+run. The pictures are made by the flow, `make figures`,
+`scripts/clock_picture.tcl` and `scripts/ir_map.py`.
 
 ## RTL freeze
 
 The RTL is frozen at commit `6ac95b1`: the files of `rtl/` have not changed
 since, and every later change needs a reason from a report, a review or a
-failing test. The first sign-off run asked for no RTL change. The outline
-that the 52% utilization rule gives on that RTL is 233.712 um by
-304.560 um (71,179.3 um2; core 229.392 by 300.240 um).
+failing test. No sign-off run has asked for an RTL change. The outline that
+the 52% utilization rule gives on that RTL is 233.712 um by 304.560 um
+(71,179.3 um2; core 229.392 by 300.240 um).
 
 ## Targets and results
 
 Bench, coverage, mutant and netlist figures come from the sign-off command
-on the RTL of `6ac95b1`. Placed figures are from run p6, and routed and
-sign-off figures from run r4: `make signoff` in a clean clone of `eba31ab`
-(run r3), brought to `9fc5e60` and run again, which redid the stages from
-the timing ECO on (see the run records "First sign-off run" and "Sign-off
-run after the ECO fixes"). Commits after `9fc5e60` (`ccf5325` and the
-landing that follows it) change the grid over the literal tables, move the
-tie cells to placement and add `repair_design` to the ECO stage; they are
-placed and routed (runs p7 and r5) with only the power and ir checks run on
-them.
+on the RTL of `6ac95b1`. Routed and sign-off figures are from run r7:
+`make signoff SIGNOFF_FLAGS=--record` in a clean clone of `29379de` (run
+record "Sign-off run on the own clock tree"). The later commit `5fca68d`
+adds slew margins to the ECO stage, which no run has used yet.
 
-| Target | Limit | Measured | Status |
+| Target | Limit | Measured (r7) | Status |
 |---|---|---|---|
 | Intake sequences per cycle | at least 1.0 | 1.0 | met |
 | Intake literal bytes per cycle | at least 4.0 | 4.0 | met |
@@ -47,75 +45,77 @@ them.
 | Longest decision | at most 2,048 cycles | 1,238 | met |
 | Line and branch coverage (in CI) | 90% each | 100%, 99.8% | met |
 | Mutants caught | 85% of 30, 70% of 20 in control | 90%, 80% | met |
-| Gate-level bench, equivalence, RTL match, crossings, structure | pass | pass (r3, r4) | met |
-| Utilization at the floorplan | 52% | 51.8% (54.6% routed) | met |
-| Outline | 1.3 : 1 | 233.712 x 304.560 um (1.303) | met |
-| Placed cells | about 50,000 | 73,623 routed (r4) | missed, see Status |
-| SLVT share | at most 32% of cells | 2.7% (r4) | met |
-| Global-route overflow | 0 | 0 (r3, r4) | met |
-| Setup at SS, func and shift | 0 ps | +4.7 ps, +168.8 ps (r4) | met |
-| Hold at every corner, func and shift | 0 ps | +26.7 ps at SS, +2.6 ps at FF (r4) | met |
-| Port skew | 5% of the period | 46.8 ps (r4), passed by the clocks check | met |
-| Clock insertion delay at SS | at most 350 ps | 312.2 to 394.5 ps (r4) | open |
-| Clock skew at SS | at most 80 ps | 82.3 ps (r4) | open |
-| Routing | no router marker, no open or short | 0 (r4) | met |
-| LVS (shapes and pins against the GDS) | pass | pass (r4) | met |
-| DRC deck | no marker | 618 in 149 sampled windows: M6.W.2 521, V7.M7.EN.1 97, on the grid's stacks (r4) | open |
-| Electrical (slew) | Liberty limits | 48 estimator pins up to 344.6 ps at SS against 320 ps (r4) | open |
-| Rules: block wires on reserved M7 tracks | 0 | 0 of 4,702 M7 shapes (r4) | met |
-| Rules: padding on listed instances | every one | every one of 14,202 (r4) | met |
-| Rules: clock wiring above the leaf level off M5 and M6 | 0 | 2,838 pieces, 6,547 um (r4) | open |
-| Static IR drop at SS | 2% per rail | VDD 7.5%, VSS 7.4% at the literal tables (r4); VDD 3.4%, VSS within 2% on the grid of `ccf5325` (r5, routed, before the ECO) | open |
-| Power on the workload | reported | 155.5 mW at 0.909 ns (r4) | reported |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL (r4): 25 passed; ir, drc, electrical failed | open |
+| Gate-level bench, equivalence, RTL match, crossings, structure | pass | pass | met |
+| Utilization at the floorplan | 52% | 51.8% (55.3% routed) | met |
+| Outline | 1.3 : 1, at most 71,179.4 um2 | 233.712 x 304.560 um, 71,179.3 um2 | met |
+| Placed cells | about 50,000 in the plan | 77,570 | estimate corrected in the specification, section Size |
+| SLVT share | at most 32% of cells | 1.8% | met |
+| Global-route overflow | 0 | 0 | met |
+| Setup at SS, func and shift | 0 ps | +19.2 ps, +321.9 ps | met |
+| Hold at every corner, func and shift | 0 ps | +29.7 ps at SS, +2.6 ps at FF | met; 10 ps margin for the top open |
+| Port skew | 5% of the period | 28.2 ps | met |
+| Clock insertion delay at SS | at most 350 ps | 253.9 to 310.8 ps (our clock report) | met |
+| Clock skew at SS | at most 80 ps | 56.9 ps (our clock report) | met |
+| Routing | no router marker, no open or short | 0 | met |
+| LVS (shapes and pins against the GDS) | pass | pass | met |
+| DRC deck | no marker | 0 judged in 149 sampled windows | met |
+| Electrical (slew) | Liberty limits | 5 pins up to 363.8 ps at FF against 320 ps | open |
+| Static IR drop at SS | 2% per rail | VDD 1.02%, VSS 1.05% | met |
+| Rules: block wires on reserved M7 tracks | 0 | 0 of 10,645 M7 shapes | met |
+| Rules: padding on listed instances | every one | every one of 14,202 | met |
+| Rules: clock wiring above the leaf level off M5 and M6 | 0 | 131 pieces, 335.0 um | open |
+| Hand-off views rebuilt equal | equal | pin order equal; abstract and models differ from the committed ones of r4 | renewed from r7 |
+| Power on the workload | reported | 154.2 mW at 0.909 ns | reported |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: 26 passed; ir, drc (pending rows only), rebuilt failed; electrical open | open |
 
 ## Status
 
 The whole block is written at full size (RTL, testbench, reference model,
 constraints and the flow) and has gone from a clean checkout through
 synthesis, placement, the clock tree, routing, a timing ECO, GDS, the
-hand-off views and the whole sign-off run in both modes (runs r3 and r4).
-The RTL, the testbench with coverage and mutants, the constraints and the
-flow through placement are in CI.
+hand-off views and the whole sign-off run in both modes (runs r3, r4 and
+r7). The RTL, the testbench with coverage and mutants, the constraints and
+the flow through placement are in CI. The block is not signed off.
 
 What is closed:
 - The specification, the interface specification, the design review table
-  and the integration notes are in `doc/`.
+  (with the findings C1 to C8 and H1 to H3 of the first full pass) and the
+  integration notes are in `doc/`.
 - The top-level bench passes all eleven runs and meets the four throughput
   and decision figures; coverage and mutants pass their bars, and coverage
   runs in CI. Seven mutants survive; `doc/verification.rst` gives the
   reason for each.
-- On the routed block of r4 the sign-off command passed setup and hold in
-  both modes at SS, TT and FF, routing, LVS, the gate-level bench (22 runs,
-  synthesized and final netlist), equivalence with the synthesized netlist,
-  the match with the RTL, crossings, structure, clocks, constraints,
-  exceptions, corners, parasitics, grid, placement, macros, size, power and
-  goals.
-- Global routing has no overflow since the literal tables got 16 um
-  channels and a 12 um band between their rows (run r2 had 337).
-- Our own reset check and the scan flush through all eight chains of the
-  final netlist pass; utilization, SLVT share, padding and the reserved M7
+- On the routed block of r7 the sign-off command passed setup and hold in
+  both modes at SS, TT and FF, routing, LVS, the DRC deck, the static drop,
+  the gate-level bench, equivalence, the RTL match, crossings, structure,
+  clocks, constraints, power, goals and the planted faults of our own
+  checks.
+- `clk_core` has a tree of our own (`flow/clock_tree.tcl`, specification
+  section Clock tree), which meets the insertion and skew targets with 39 ps
+  and 23 ps to spare; the tree builder's tree had missed both.
+- The grid was sized from the sign-off command's figures and its stacks
+  redrawn (run record "Power grid for the literal tables").
+- The abstract leaves every reserved M7 track and the keep-out open, and
+  `make abstract-check` shows it in all four orientations.
+- Our own reset check, the scan flush through all eight chains, the
+  abstract check, utilization, SLVT share, padding and the reserved M7
   tracks pass.
 
 What is open (each is listed in `signoff/pending` with its figure):
-- IR drop was 7.5% at the literal tables on r4, against 2%: their M5
-  straps had no stacks to M8. The grid of `ccf5325` gives each table straps
-  between the reserved M7 tracks with stacks to M8; on its routed database
-  (run r5, before the ECO stage, which was stopped unfinished) VSS passes
-  and VDD reads 3.4%, limited now by the M8 run from the nearest VDD M9
-  strap, about 10 um from lane 0's tables.
-- The DRC rules M6.W.2 and V7.M7.EN.1 mark grid shapes at the M5 to M8
-  stacks, 618 markers in the sampled windows; not yet diagnosed.
-- 48 estimator pins are up to 25 ps over the slew limit after the ECO's
-  timing repair; the ECO stage now runs `repair_design` first (not yet run).
-- Clock insertion (394.5 ps) and skew (82.3 ps) miss the plan's 350 ps and
-  80 ps; seven tree variants are in the run record "Clock tree study".
-  Clock wiring above the leaf level leaves M5 and M6 in 2,838 pieces.
-- Setup at SS holds 4.7 ps and hold at FF 2.6 ps: each detailed route moves
-  them by up to 19 ps and 12 ps, so the ECO stage repairs to 15 ps margins.
-- The placed cell count is 73,623 routed against the plan's estimate of
-  about 50,000, with two reductions made and no function cut; 647 of the
-  cells are tie cells, one for each constant input.
+- Clock wiring above the leaf level leaves M5 and M6 in 131 pieces, where
+  the detailed router bridges a blocked M6 run on M4 or joins the clock
+  pins of gates in adjacent rows on M3.
+- Five test-enable pins of clock-gate clones are up to 44 ps over the slew
+  limit after the ECO's full reroute; the ECO stage now repairs slew with
+  margins (`5fca68d`, not yet run).
+- Hold at FF holds 2.6 ps after the last route, against the 10 ps that flat
+  timing at the top needs. The ECO stage still reroutes the whole block; an
+  incremental version left 108 router markers (run record "Timing ECO
+  without a full reroute").
+- The worst setup path into a store macro still carries a hold buffer that
+  serves two other loads (design review C5).
+- The views in `views/` are r7's; the sign-off run compares them with its
+  own. No release has been made.
 
 ## Building
 
@@ -137,9 +137,10 @@ and stops if one of these tools is missing.
 | `make xcheck` | four-state reset check on the synthesized netlist (Icarus) |
 | `make scan-sim` | scan shift through every chain of the placed netlist (`SCAN_DB=` another database) |
 | `make cts`, `make route`, `make eco`, `make final`, `make gds`, `make views` | the back end, from the placed database through the timing ECO to GDS and the hand-off views (not in CI) |
-| `make rules`, `make clock-report`, `make design-figures` | our own reports on the routed database: reserved tracks, clock layers, padding, insertion and skew, utilization, SLVT share, cell count |
+| `make rules`, `make clock-report`, `make design-figures`, `make abstract-check` | our own reports on the routed database: reserved tracks, clock layers, padding, insertion and skew, utilization, SLVT share, cell count, and the abstract in a test top |
 | `make signoff` | the whole chain from a clean checkout, then `signoff run signoff/bsu.toml` and our own checks (about two hours, outside CI); `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 | `make figures` | the routed layout and congestion pictures in `doc/figures`, scaled from the flow's own |
+| `make views-commit` | copies the views just built into `views/`, which every sign-off run compares with its own |
 
 Make `build/` a link to a folder outside the checkout to keep the databases
 out of it. Runs use 8 OpenROAD threads.
