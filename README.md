@@ -15,7 +15,7 @@ Left, the routed layout of run r7: the six sequence-buffer strips along the
 north edge, the eight literal tables in the south-west, the six
 segment-store macros along the south edge and the keep-out in the
 north-east corner. Right, the clock nets of the same layout over the cells,
-with the ``clk_core`` root at the south-edge pin. The global-route
+with the `clk_core` root at the south-edge pin. The global-route
 congestion map (`doc/figures/bsu_congestion.png`, no overflow) and the VDD
 drop map at SS (`doc/figures/bsu_ir_vdd_ss.png`, worst 1.02%) are of the same
 run. The pictures are made by the flow, `make figures`,
