@@ -348,8 +348,7 @@ The block is not signed off. These items stay open, each listed in
    * - Item
      - Figure
    * - Slew on the test enables of five clock-gate clones
-     - up to 363.8 ps at FF against 320 ps; the ECO stage now repairs slew
-       with margins, not yet run
+     - up to 363.8 ps at FF against 320 ps
    * - Clock wiring off M5 and M6
      - 131 trunk and branch pieces (335.0 um); no leaf piece above M4
    * - Hold margin for flat timing at the top

@@ -103,11 +103,11 @@ foreach scene {ss ff} {
 }
 report_corners eco_estimate
 
-# Slew and capacitance first, with margins: run r4 left 48 pins of the
-# estimator up to 25 ps over Liberty's 320 ps at SS after repairing timing
-# alone, and run r7, repaired without a margin here, left the test enable
-# of five clock-gate clones at up to 364 ps after its route.
-repair_design -slew_margin 10 -cap_margin 10
+# Slew and capacitance first: run r4 left 48 pins of the estimator up to
+# 25 ps over Liberty's 320 ps at SS after repairing timing alone. Margins
+# here did not help (run r8), because the nets are judged on the new global
+# route, not on the route that follows.
+repair_design
 repair_timing -setup -setup_margin 15 -repair_tns 100 -max_passes 4000
 repair_timing -hold -hold_margin 15
 report_corners eco_repair

@@ -240,3 +240,14 @@ ideal clocks until the tree is built.
      - 77,570
      - 55.3%
      - Sign-off run on the own clock tree
+   * - r8, make signoff from a clean clone of 3f5cf73 (ECO slew margins)
+     - 6ac95b1
+     - sign-off verdict (FAIL)
+     - +7.6
+     - 0
+     - +30.6 (SS), +2.6 (FF)
+     - 0
+     - 0 (router); 0 judged in the DRC deck
+     - 77,574
+     - 55.3%
+     - Sign-off run on the own clock tree

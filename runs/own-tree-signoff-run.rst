@@ -127,5 +127,26 @@ trunk and branch nets; no leaf piece lies above M4.
 
 Open after r7: the clock layers (run record "Clock tree design"), hold at
 FF 2.6 ps against the 10 ps left for flat timing at the top, the five slew
-pins (the ECO now repairs slew with margins, not yet run), and the views,
+pins (see run r8 below), and the views,
 which are r7's from the next commit on.
+
+Run r8
+------
+
+Run r8 is the same command in a clean clone of ``3f5cf73``, whose ECO stage
+repaired slew with 10% margins. Every stage up to the routed database gave
+r7's figures to the picosecond. The ECO again repaired and routed the whole
+block, and the second route came out differently: setup +7.6 ps at SS,
+hold +30.6 ps at SS and +2.6 ps at FF, and 41 pins at SS (45 at FF) over the
+slew limit, up to 431.4 ps at FF, on the same clone test-enable net::
+
+    SIGNOFF FAIL bsu (not signed off): 28 passed; failed: rebuilt; open: electrical;
+    not applicable: frozen, antenna, levels, record
+
+``rebuilt`` failed because the committed views were r7's. The rules report
+read 128 trunk and branch pieces off M5 and M6 and one leaf piece of 1.08 um
+on M5, and the clock report passed (253.7 to 311.0 ps, skew 57.4 ps at SS).
+The margins were taken out again, since they are applied on the new global
+route and not on the route that follows, so the flow is r7's and its views
+are the committed ones. The slew on those test enables needs a fix in the
+tree's cloning or a repair on the routed net.

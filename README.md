@@ -34,8 +34,9 @@ the 52% utilization rule gives on that RTL is 233.712 um by 304.560 um
 Bench, coverage, mutant and netlist figures come from the sign-off command
 on the RTL of `6ac95b1`. Routed and sign-off figures are from run r7:
 `make signoff SIGNOFF_FLAGS=--record` in a clean clone of `29379de` (run
-record "Sign-off run on the own clock tree"). The later commit `5fca68d`
-adds slew margins to the ECO stage, which no run has used yet.
+record "Sign-off run on the own clock tree"). Run r8 repeated it with slew
+margins in the ECO stage and read 41 slew pins instead of 5; the margins were
+taken out again, so the flow of this commit is r7's.
 
 | Target | Limit | Measured (r7) | Status |
 |---|---|---|---|
@@ -106,8 +107,9 @@ What is open (each is listed in `signoff/pending` with its figure):
   the detailed router bridges a blocked M6 run on M4 or joins the clock
   pins of gates in adjacent rows on M3.
 - Five test-enable pins of clock-gate clones are up to 44 ps over the slew
-  limit after the ECO's full reroute; the ECO stage now repairs slew with
-  margins (`5fca68d`, not yet run).
+  limit after the ECO's full reroute. Slew margins in the ECO's repair made
+  it 41 pins (run r8), since they act on the new global route and not on
+  the route that follows.
 - Hold at FF holds 2.6 ps after the last route, against the 10 ps that flat
   timing at the top needs. The ECO stage still reroutes the whole block; an
   incremental version left 108 router markers (run record "Timing ECO
