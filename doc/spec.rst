@@ -525,8 +525,20 @@ chains invert. No chain ends on a synchronizer's first stage. Clock gates are
 ``ICGx1_ASAP7_75t_R`` cells behind ``bsu_clock_gate``, with SE on
 ``scan_en``, one for each lane, counter set, table pipeline, output stage and
 register group. The clock tree replaces each gate with ``ICGx4_ASAP7_75t_SL``
-clones that share its enable and test enable, one for each group of up to
-160 registers by location (section Clock tree).
+clones that share its enable, one for each group of up to 160 registers by
+location (section Clock tree). Each group of up to eight clones within
+30 um takes its test enable from a buffer of its own on the ``scan_en``
+net, since the clones stand far from where the gate was placed.
+
+The chains are first stitched at global placement, in bands 10 um tall
+across the die. Once the tree is built, each ``clk_core`` chain keeps its
+flops and its first and last flop, and the flops between are reordered in
+the order in which a walk down the tree reaches them. Most links then join
+two flops on one leaf buffer, which takes clock skew off the short
+QN-to-SI hold paths. On the placed design the links between leaf nets fell
+from about 1,150 to about 170 a chain, for about 10% more length from flop
+to flop. ``build/bsu/scan_chains.txt`` lists the chains as placed and
+``build/bsu/scan_chains_tree.txt`` as routed.
 
 Clock tree
 ----------

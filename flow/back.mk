@@ -16,7 +16,7 @@ views: $(BUILD)/bsu_ss.lib $(BUILD)/bsu_ff.lib
 
 # Clock tree and repair at both corners
 $(BUILD)/cts.hash: $(BUILD)/3_place.odb FORCE
-	$(call stamp,cat $(BUILD)/place.hash $(BACK_TCL) flow/cts.tcl flow/clock_tree.tcl $(SDC))
+	$(call stamp,cat $(BUILD)/place.hash $(BACK_TCL) flow/cts.tcl flow/clock_tree.tcl flow/scan_order.tcl $(SDC))
 
 $(BUILD)/4_cts.odb: $(BUILD)/cts.hash
 	$(OPENROAD) flow/cts.tcl > $(LOGS)/4_cts.log 2>&1 \
@@ -177,6 +177,6 @@ signoff: $(BUILD)/6_final.gds $(BUILD)/bsu_ff.lib
 	for target in rules clock-report design-figures abstract-check xcheck; do \
 	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \
-	$(MAKE) --no-print-directory scan-sim SCAN_DB=$(BUILD)/6_final.odb || failed="$$failed scan-sim"; \
+	$(MAKE) --no-print-directory scan-sim SCAN_DB=$(BUILD)/6_final.odb SCAN_CHAINS=$(BUILD)/scan_chains_tree.txt || failed="$$failed scan-sim"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every part passed"

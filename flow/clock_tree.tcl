@@ -20,6 +20,7 @@ set clock_tree_cells {
   leaf    BUFx6f_ASAP7_75t_SL
   macro   BUFx12f_ASAP7_75t_SL
 }
+set test_enable_cell BUFx4_ASAP7_75t_R
 set leaf_size 20
 set gate_fanout 8
 set free_fanout 4
@@ -112,6 +113,40 @@ proc add_leaves {pins} {
   return $inputs
 }
 
+# Test enables of clones
+# The clones of a gate stand at the centres of their registers, up to 75 um
+# from where the gate was placed, so their test enables hung as long tails
+# on the scan enable tree. On run r7 that gave 378 ps of slew at FF on the
+# extracted routing, against 253 ps on the global route estimate that
+# repair saw. Each group of clones gets a buffer of its own on that net.
+proc buffer_test_enable {net gates} {
+  if {$net eq "NULL"} return
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT" && [string match TIE* [[[$iterm getInst] getMaster] getName]]} {
+      return
+    }
+  }
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::test_enable_cell]
+  set items [lmap gate $gates {
+    set pin [$gate findITerm SE]
+    list {*}[lrange [$pin getAvgXY] 1 2] $pin
+  }]
+  foreach group [split_by_location $items $::gate_fanout $::gate_span] {
+    set index [incr ::clock_tree_count(enable)]
+    set inst [odb::dbInst_create $block $master test_enable_buffer_$index]
+    set buffered [odb::dbNet_create $block test_enable_net_$index]
+    [$inst findITerm A] connect $net
+    [$inst findITerm Y] connect $buffered
+    foreach item $group {
+      set pin [lindex $item 2]
+      $pin disconnect
+      $pin connect $buffered
+    }
+    place_tree_cell $inst [centre $group]
+  }
+}
+
 proc connect_inputs {net inputs} {
   foreach input $inputs {
     set iterm [lindex $input 2]
@@ -153,6 +188,7 @@ proc build_clock_tree {port} {
     }
     set sinks [lmap iterm $pins {list {*}[lrange [$iterm getAvgXY] 1 2] $iterm}]
     set first 1
+    set clones {}
     foreach group [split_by_location $sinks $gate_size $::gate_span] {
       set leaves [add_leaves [lmap sink $group {lindex $sink 2}]]
       set point [centre $leaves]
@@ -171,6 +207,10 @@ proc build_clock_tree {port} {
         connect_inputs $net $leaves
       }
       lappend level [list {*}$point [$clone findITerm CLK]]
+      lappend clones $clone
+    }
+    if {[llength $clones] > 1} {
+      buffer_test_enable $test_enable $clones
     }
   }
 
@@ -243,7 +283,7 @@ proc build_clock_tree {port} {
   [tree_input $inst] connect $port_net
 
   set summary {}
-  foreach kind {root trunk branch gate free leaf macro} {
+  foreach kind {root trunk branch gate free leaf macro enable} {
     if {[info exists ::clock_tree_count($kind)]} {
       lappend summary "$::clock_tree_count($kind) $kind"
     }

@@ -23,6 +23,10 @@ clock_tree_synthesis -clk_nets clk_cfg -root_buf BUFx12_ASAP7_75t_SL -buf_list B
   -apply_ndr none
 detailed_placement
 
+# Scan chains in tree order, so that most links join flops of one leaf
+source $flow_root/flow/scan_order.tcl
+order_chains_by_tree $build_dir/scan_chains.txt $build_dir/scan_chains_tree.txt 7 clk_core
+
 # Constraints again, now with propagated clocks and the port budgets from
 # the tree's arrivals
 set ::clock_tree_built 1

@@ -25,8 +25,10 @@ $(CELL_MODELS): tests/checks.mk
 xcheck: build/bsu/1_synth.v $(CELL_MODELS)
 	CELL_MODELS=$(CELL_MODELS) bash tests/xcheck/run.sh build/bsu/1_synth.v
 
-# On the placed database by default; make signoff runs it on the final one
+# On the placed database by default; make signoff runs it on the final one,
+# whose chains the tree stage has put in tree order
 SCAN_DB ?= build/bsu/3_place.odb
+SCAN_CHAINS ?= build/bsu/scan_chains.txt
 
 scan-sim: $(SCAN_DB) $(CELL_MODELS)
-	CELL_MODELS=$(CELL_MODELS) bash tests/scan/run.sh $(SCAN_DB) build/bsu/scan_chains.txt
+	CELL_MODELS=$(CELL_MODELS) bash tests/scan/run.sh $(SCAN_DB) $(SCAN_CHAINS)
