@@ -108,9 +108,11 @@ if {$reserved_hits} {
 # The tree is walked from both clock ports through buffers, inverters and
 # clock gates. A net that drives another tree cell is a trunk or branch net
 # and must run on M5 and M6, one that drives only flops and macros is a leaf
-# and must stay on M2 to M4 (M1 inside pin access). Vias are free, and so
-# are wire pieces up to the stub length, which the router needs to reach
-# the pins.
+# and must stay on M2 to M4 (M1 inside pin access). A tree cell whose output
+# drives nothing, such as a dummy load of the builder's clk_cfg tree, is a
+# load and not a stage, so the net beside it stays a leaf. Vias are free,
+# and so are wire pieces up to the stub length, which the router needs to
+# reach the pins.
 set stub_length [expr {round(1.0 * $dbu)}]
 proc tree_cell {master} {
   expr {![$master isBlock] && [regexp {^(BUF|INV|CKINV|HB|ICG)} [$master getName]]}
@@ -131,10 +133,10 @@ while {[llength $queue]} {
     set inst [$iterm getInst]
     if {![tree_cell [$inst getMaster]]} continue
     if {[string match ICG* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] ne "CLK"} continue
-    set drives_tree 1
     foreach output [$inst getITerms] {
       if {[$output getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} {
         lappend queue [$output getNet]
+        set drives_tree 1
       }
     }
   }
