@@ -34,7 +34,7 @@ $(BUILD)/5_1_grt.odb: $(BUILD)/global_route.hash
 
 # Detailed route
 $(BUILD)/route.hash: $(BUILD)/5_1_grt.odb FORCE
-	$(call stamp,cat $(BUILD)/global_route.hash $(BACK_TCL) flow/route.tcl)
+	$(call stamp,cat $(BUILD)/global_route.hash $(BACK_TCL) flow/route.tcl flow/clock_guides.tcl)
 
 $(BUILD)/5_2_route.odb: $(BUILD)/route.hash
 	ROUTE_STEP=detailed $(OPENROAD) flow/route.tcl > $(LOGS)/5_2_route.log 2>&1 \

@@ -1,8 +1,10 @@
 # Timing ECO on the routed database
 #
 # The routing is extracted and timed at SS and FF. Where setup or hold
-# misses, or a tie cell drives more than one load, the design is repaired on
-# the extracted parasitics, with margins, and routed again; otherwise the
+# misses, a pin is over its slew or capacitance limit, or a tie cell drives
+# more than one load, the design is repaired on the extracted parasitics,
+# with margins. Only the nets that repair changes lose their wires, and the
+# detailed router routes them beside the kept routing. Otherwise the
 # database goes on as it is. Either way the stage gives 5_3_eco for the
 # fill and the GDS.
 source [file dirname [info script]]/session.tcl
@@ -10,6 +12,19 @@ source $flow_root/flow/corners.tcl
 source $flow_root/flow/report.tcl
 
 set reports $build_dir/reports
+set eco_script [file normalize [info script]]
+
+# Extraction drops the router's patch shapes from the database in memory,
+# and the GDS then lacks them (run r3: 20 M2 shapes). The routed database is
+# therefore extracted by a second session of this script, and the session
+# that repairs and saves extracts only after it has saved.
+if {[info exists ::env(ECO_EXTRACT)]} {
+  read_db $build_dir/$::env(ECO_EXTRACT).odb
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $build_dir/$::env(ECO_EXTRACT).spef
+  exit
+}
+exec env ECO_EXTRACT=5_2_route openroad -no_init -exit $eco_script >@ stdout 2>@ stderr
 
 load_corners
 open_stage 5_2_route
@@ -22,16 +37,18 @@ set_routing_layers -signal M2-M7 -clock M5-M6
 set_global_routing_layer_adjustment M2-M7 0.15
 set_cell_padding
 
-# Extracted parasitics for both corners. ASAP7 has one extraction rule set.
-proc read_extracted {name} {
-  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
-  set spef $::build_dir/$name.spef
-  write_spef $spef
-  foreach scene {ss ff} {
-    read_spef -corner $scene $spef
-  }
+# Routing kept
+# The global-route guides are in the routed database. Repair opens an
+# incremental global route on them, so that only the nets it touches get
+# new guides. Repaired nets are timed from placement estimates, because
+# guides read back do not always join every pin and estimates from them
+# stop repair (RSZ-0074). Every other net keeps its extracted parasitics,
+# one SPEF for both corners, since ASAP7 has one extraction rule set.
+global_route -start_incremental
+estimate_parasitics -placement
+foreach scene {ss ff} {
+  read_spef -corner $scene $build_dir/5_2_route.spef
 }
-read_extracted 5_2_route
 
 # The scan controls are left free, as in the earlier repairs, so that
 # shift paths are timed too.
@@ -39,6 +56,9 @@ unset_case_analysis [get_ports {scan_en scan_mode}]
 report_corners eco_routed
 set setup [expr {min([sta::worst_slack -scene ss -max], [sta::worst_slack -scene ff -max])}]
 set hold [expr {min([sta::worst_slack -scene ss -min], [sta::worst_slack -scene ff -min])}]
+report_check_types -max_slew -max_capacitance -violators -digits 1 > $reports/eco_routed_electrical.rpt
+set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+puts "eco: $electrical slew and capacitance misses on the extracted routing"
 
 # Tie cells
 # Synthesis maps every constant to one tie cell of each kind, and on run r3
@@ -58,73 +78,202 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 puts "eco: largest tie-cell fanout $tie_fanout"
 
-# Extraction drops the router's patch shapes from the database in memory,
-# and the GDS then lacks them (run r3: 20 M2 shapes). So a database is never
-# saved after extraction: with nothing to repair the routed one is copied.
 # The block is placed eight times and timed flat at the top, where hold
 # inside a block read 4 to 6 ps worse than alone, so 10 ps of setup and
 # hold must be left.
-if {$setup >= 10 && $hold >= 10 && $tie_fanout <= $tie_limit} {
-  puts "eco: setup and hold at least 10 ps and tie fanout met on the extracted routing, nothing to repair"
+if {$setup >= 10 && $hold >= 10 && $electrical == 0 && $tie_fanout <= $tie_limit} {
+  puts "eco: setup and hold at least 10 ps, slew, capacitance and tie fanout met on the extracted routing, nothing to repair"
   file copy -force $build_dir/5_2_route.odb $build_dir/5_3_eco.odb
   exit
 }
 
 # Repair
-# A routed database read back has no global routes, which the resizer needs
-# for the nets that it changes, and detailed routing around a few changed
-# nets with the other wires kept started from about 1.8 million violations.
-# So every signal wire is taken off and the design routed globally again;
-# the extracted parasitics are then read back over the estimates, and only
-# the nets that repair changes are timed from global routes. A second
-# detailed route of this block moved setup at SS by up to 19 ps and hold at
-# FF by up to 9 ps against the first (run r3), so both are repaired to a
-# 15 ps margin.
+# A fresh global and detailed route of the whole block moved setup at SS by
+# up to 19 ps and hold at FF by up to 12 ps (runs r3 and r7), and a detailed
+# route of every net on the kept guides still took 7.5 ps of hold at FF
+# (run r9). So the routing of untouched nets stays as it is.
 set block [ord::get_db_block]
-set removed 0
+proc placement_record {block} {
+  set record [dict create]
+  foreach inst [$block getInsts] {
+    dict set record [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  return $record
+}
+
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+
+set placed_before [placement_record $block]
+set pins_before [dict create]
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} continue
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr removed
+  dict set pins_before [$net getName] [net_pins $net]
+}
+
+if {$tie_fanout > $tie_limit} {
+  foreach {cell port} $tie_ports {
+    set library [get_name [get_property [lindex [get_lib_cells */$cell] 0] library]]
+    repair_tie_fanout $library/$cell/$port
   }
 }
-puts "eco: wires of $removed nets taken off"
-foreach {cell port} $tie_ports {
-  set library [get_name [get_property [lindex [get_lib_cells */$cell] 0] library]]
-  repair_tie_fanout $library/$cell/$port
-}
-global_connect
-global_route
-estimate_parasitics -global_routing
-foreach scene {ss ff} {
-  read_spef -corner $scene $build_dir/5_2_route.spef
-}
-report_corners eco_estimate
-
-# Slew and capacitance first: run r4 left 48 pins of the estimator up to
-# 25 ps over Liberty's 320 ps at SS after repairing timing alone. Margins
-# here did not help (run r8), because the nets are judged on the new global
-# route, not on the route that follows.
 repair_design
 repair_timing -setup -setup_margin 15 -repair_tns 100 -max_passes 4000
-repair_timing -hold -hold_margin 15
+repair_timing -hold -hold_margin 15 -setup_margin 15
 report_corners eco_repair
-global_route -start_incremental
+
+# New and resized cells are legalized, every other cell is locked, so that
+# its wires stay on its pins
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $placed_before $name]} continue
+  if {[lindex [dict get $placed_before $name] 0] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 detailed_placement
-global_route -end_incremental
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
+
+# Wires off the nets that changed
+# A net changed when a cell on it is new, resized or moved, or when its
+# pins are no longer the same.
+proc take_off {block name} {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+    return 0
+  }
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return 0
+  }
+  odb::dbWire_destroy $wire
+  return 1
+}
+
+set changed [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  if {[dict exists $placed_before $name] && [dict get $placed_before $name] eq $now} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set changed [$net getName] 1
+    }
+  }
+}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set name [$net getName]
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
+    dict set changed $name 1
+  }
+}
+set rerouted 0
+foreach name [dict keys $changed] {
+  incr rerouted [take_off $block $name]
+}
+puts "eco: [expr {[llength [$block getInsts]] - [dict size $placed_before]}] cells added, [dict size $changed] nets changed, wires of $rerouted taken off"
+
+global_route -end_incremental -congestion_report_file $reports/eco_global_route.rpt
 global_connect
 check_supplies
 
-detailed_route -output_drc $reports/eco_route_drc.rpt -verbose 1
+# Detailed route
+# The router may find a pin of an untouched net next to a new cell without
+# an access point (DRT-1231), or leave markers that its own repair does not
+# clear. The wires of the nets named, and of every net on the cells within
+# a micron of such a pin, then come off, and the route runs again. On run
+# e3, with 2,660 new cells, 108 markers stayed through every attempt, so
+# after three attempts every signal wire comes off and the block is routed
+# again on its guides.
+proc clear_around {block pin} {
+  set slash [string last / $pin]
+  set center [[$block findInst [string range $pin 0 [expr {$slash - 1}]]] getBBox]
+  set reach [$block getDbUnitsPerMicron]
+  set cleared 0
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {[$box xMax] < [$center xMin] - $reach || [$box xMin] > [$center xMax] + $reach ||
+        [$box yMax] < [$center yMin] - $reach || [$box yMin] > [$center yMax] + $reach} continue
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL"} {
+        incr cleared [take_off $block [[$iterm getNet] getName]]
+      }
+    }
+  }
+  return $cleared
+}
+
+set drc_report $reports/eco_route_drc.rpt
+for {set attempt 1} {1} {incr attempt} {
+  file delete $drc_report
+  set failed [catch {tee -variable route_log \
+    [list detailed_route -output_drc $drc_report -verbose 1]} error]
+  set markers 0
+  set marked {}
+  if {!$failed && [file exists $drc_report]} {
+    set fh [open $drc_report]
+    set text [read $fh]
+    close $fh
+    set markers [regexp -all -line {^\s*violation type} $text]
+    foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
+      lappend marked $name
+    }
+  }
+  puts "eco: route attempt $attempt, $markers markers[expr {$failed ? ", stopped: $error" : ""}]"
+  if {!$failed && $markers == 0} {
+    break
+  }
+  if {$attempt == 3} {
+    set removed 0
+    foreach net [$block getNets] {
+      incr removed [take_off $block [$net getName]]
+    }
+    puts "eco: wires of all $removed routed nets taken off"
+    continue
+  }
+  if {$attempt > 3} {
+    error "eco: detailed route failed on the whole block: $markers markers"
+  }
+  foreach {match pin} [regexp -all -inline {Pin (\S+) does not have access point} $route_log] {
+    set cleared [clear_around $block $pin]
+    incr rerouted $cleared
+    puts "eco: no access at $pin, wires of $cleared nets around it taken off"
+  }
+  set cleared 0
+  foreach name [lsort -unique $marked] {
+    incr cleared [take_off $block $name]
+  }
+  incr rerouted $cleared
+  puts "eco: wires of $cleared nets at markers taken off"
+}
 if {![design_is_routed]} {
   error "nets left unrouted after the ECO"
 }
+puts "eco: $rerouted nets rerouted"
 
 save_stage 5_3_eco
 
-read_extracted 5_3_eco
+# Timing on the new routing
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/5_3_eco.spef
+foreach scene {ss ff} {
+  read_spef -corner $scene $build_dir/5_3_eco.spef
+}
 report_corners eco
+report_check_types -max_slew -max_capacitance -violators -digits 1 > $reports/eco_electrical.rpt
 report_stage eco

@@ -38,16 +38,16 @@ if {$step eq "global"} {
   # Slew and capacitance, then setup, then hold, on the routed estimate at
   # both corners. Run r4 ended with 48 pins over Liberty's slew limit on
   # buffers sized at placement, so slew gets a 10% margin here. Detailed
-  # routing took 9 ps of hold at FF and nothing of setup on run r6, 15 ps
-  # of hold at FF and 8 ps of setup on run r7, and 10 ps of each must be
-  # left after it, so both are repaired to 20 ps.
+  # routing took 9 ps of hold at FF on run r6, 15 ps on run r7 and 10 ps on
+  # run r9, and 8 ps of setup on r7, and 10 ps of each must be left after
+  # it, so setup is repaired to 20 ps and hold to 25 ps.
   # The scan controls are left free, as at the tree, so that shift paths
   # get hold repair too.
   unset_case_analysis [get_ports {scan_en scan_mode}]
   repair_design -slew_margin 10 -cap_margin 10
   repair_timing -setup -setup_margin 20 -repair_tns 100 -max_passes 4000
   report_corners global_route_setup
-  repair_timing -hold -hold_margin 20 -setup_margin 20
+  repair_timing -hold -hold_margin 25 -setup_margin 20
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental -congestion_report_file $reports/global_route_repair_timing.rpt
@@ -65,6 +65,12 @@ if {$step eq "global"} {
 if {![grt::have_routes]} {
   error "5_1_grt has no global route"
 }
+source $flow_root/flow/clock_guides.tcl
+set trunk_nets [clock_trunk_nets [ord::get_db_block]]
+set lifted [lift_clock_guides $trunk_nets]
+set twins [bypass_strap_guides [ord::get_db_block] $trunk_nets]
+set lowered [lower_leaf_guides [ord::get_db_block] $trunk_nets]
+puts "clock guides: $lifted runs below M5 lifted and $twins twins beside straps on [llength $trunk_nets] trunk and branch nets, $lowered leaf guides lowered to M3 and M4"
 detailed_route -output_drc $reports/detailed_route_drc.rpt -verbose 1
 if {![design_is_routed]} {
   error "nets left unrouted"
