@@ -196,29 +196,37 @@ to H3. The last column names the test or run that covers each case.
      - 2,838 wire pieces of the tree's trunk and branch nets lie off M5 and
        M6 on run r4.
      - high
-     - 2,763 of the 2,817 pieces measured on r4 lie within 2 um of a pin of
-       their net, on M2 to M4, 1 to 5 um long, where global route gives
-       those nets the lower layers only in each pin's 0.57 um cell. The own
-       tree has fewer such nets (122 pieces on run r6a). The rest are the
-       detailed router leaving its guides: an M4 bridge where a horizontal
-       M6 run is blocked, and M3 between the clock pins of gates in
-       adjacent rows. Not yet fixed.
-     - ``make rules`` on the routed block (clock layers)
+     - Most came from the global route's guides: planar runs below M5 on
+       gate-level nets, and M6 and M5 guides over strap pairs that fill a
+       whole gcell row or column. ``flow/clock_guides.tcl`` lifts the first
+       to M5 and M6, gives the second a twin beside the straps, and lowers
+       leaf guides above M4. Routed alone, the trunk nets went from 116 to
+       32 pieces. The rest, 1 to 4 um each, are jogs from tree-cell pins to
+       the first free M5 track and joins between gates in adjacent rows.
+       Open.
+     - run record "Scan order, clock guides and the ECO on kept routing";
+       ``make rules`` on the routed block (clock layers)
    * - C3
      - The ECO stage takes every signal wire off and routes again, so each
        pass moves setup at SS by up to 19 ps and hold at FF by up to 12 ps.
      - medium
-     - An incremental stage that keeps untouched nets was tried (runs e1 to
-       e3) and left 108 router markers, so it is not adopted. Margins are
-       now repaired at global route, so that the routed block needs no ECO.
-     - run records "Timing ECO without a full reroute" and r6
+     - The stage keeps the routing of untouched nets and routes only the
+       changed ones; after three attempts with DRT-1231 or markers it routes
+       the whole block on its kept guides (run e4 fell back so, and a full
+       route on kept guides took 7.5 ps of hold at FF on r9). Margins before
+       the route are set so that the ECO is not needed, and on r10 it was
+       not.
+     - run records "Timing ECO without a full reroute" and "Scan order,
+       clock guides and the ECO on kept routing"
    * - C4
      - A block placed eight times and timed flat at the top reads hold 4 to
        6 ps worse inside the block than alone, and r4 left 4.7 ps of setup
        and 2.6 ps of hold.
      - high
-     - Global route repairs setup to 15 ps and hold to 20 ps, and the ECO
-       stage repairs whenever either is under 10 ps.
+     - The worst hold paths at FF were scan links across tree branches, so
+       the chains are reordered along the tree once it is built. Global
+       route repairs setup to 20 ps and hold to 25 ps, and the ECO stage
+       repairs whenever either is under 10 ps on the extracted route.
      - sign-off timing of the final run, both modes
    * - C5
      - r4's worst setup path went through a hold buffer into a store macro's
@@ -255,6 +263,10 @@ to H3. The last column names the test or run that covers each case.
        placement estimates.
      - medium
      - Global route runs ``repair_design`` with 10% slew and capacitance
-       margins on its routed estimate before timing repair.
-     - run record "Timing ECO without a full reroute" (the nets); electrical
-       check of the final run
+       margins on its routed estimate before timing repair. The last pins
+       over (r7) were the test enables of clock-gate clones, far tails of a
+       ``scan_en`` net (378 ps extracted against 253 ps estimated); each
+       group of clones now has a buffer of its own on that net.
+     - run records "Timing ECO without a full reroute" and "Scan order,
+       clock guides and the ECO on kept routing"; electrical check of the
+       final run

@@ -259,6 +259,11 @@ length returns the pattern inverted.
      - ``clk_cfg``
      - 116
 
+The chains are stitched at placement and reordered along the clock tree
+once it is built, so the order of flops in each chain comes from the routed
+netlist (``build/bsu/scan_chains_tree.txt``); the ports, lengths and the
+first and last flop of each chain stay as placed.
+
 With ``scan_mode`` high the reset synchronizers pass the reset pins straight
 through.
 

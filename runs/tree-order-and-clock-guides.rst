@@ -1,0 +1,175 @@
+Scan order, clock guides and the ECO on kept routing
+====================================================
+
+Run r7 left three items open that all showed on its routed block: 14
+test-enable pins of clock-gate clones over the slew limit, hold at FF 4.8 ps
+before the ECO and 2.6 ps after it, and 131 clock pieces off M5 and M6.
+Runs r9 to r11 took each at its cause. Every run here was made in the build
+folder from the stage that changed, at 8 threads; k1 to k3 and e4 were made
+on copies of r9's databases.
+
+Test enables of gate clones
+---------------------------
+
+On r7's routed block (before its ECO) the pins over 320 ps were the SE pins
+of the clones of ``u_estimator``'s gate, which the tree stage placed at the
+centres of their registers, up to 75 um from the gate. They hung on the
+``scan_en`` net that repair had buffered for the flops around the original
+gate, as far tails::
+
+    clock_gate_102/SE                     320.00  377.87  -57.87 (VIOLATED)
+
+The global-route estimate of the same pin was 252.9 ps, which is why repair
+with a 10% margin did not see it. The tree stage now gives each group of up
+to eight clones within 30 um a buffer of its own on the test-enable net (94
+buffers). On r9's and r10's extracted routing no pin is over its slew or
+capacitance limit, and the sign-off command's electrical check on r9's
+final block failed only on the pending row for the old pins.
+
+Scan chains in tree order
+-------------------------
+
+The worst hold paths at FF of r7 were scan links between chain neighbours
+under different tree branches, 65 ps of clock apart. The chains are
+stitched at global placement, before the tree exists. The tree stage now
+reorders each ``clk_core`` chain between its first and last flop in the
+order of a walk down the tree (specification, section Clocks, resets and test).
+On r9:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Links across leaf nets, before
+     - After
+     - Flop-to-flop length before (um)
+     - After (um)
+   * - 0
+     - 1,087
+     - 149
+     - 6,353
+     - 5,705
+   * - 3
+     - 1,219
+     - 209
+     - 5,896
+     - 6,733
+   * - 6
+     - 1,212
+     - 182
+     - 7,516
+     - 9,106
+
+Two link buffers from placement repair were taken out. The tree stage's
+hold repair then reached +12.3 ps at FF (r7: -0.3 ps, unable to repair
+13,937 endpoints to its 25 ps margin), and the worst hold endpoints at FF
+after the route are macro inputs and functional flops, not scan inputs.
+
+Clock guides
+------------
+
+Runs k1 to k3 routed only the trunk and branch nets of r9's global route
+(every other net set special with its guides taken off), so that congestion
+could not be the cause:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Guides
+     - Trunk and branch pieces off M5 and M6
+   * - k1
+     - as the global router left them
+     - 116 (424.6 um)
+   * - k2
+     - planar runs below M5 lifted to M5 and M6
+     - 74 (199.4 um)
+   * - k3
+     - and twins beside the strap rows and columns
+     - 32 (52.7 um)
+
+So most pieces came from the guides. The global router left 70 planar
+guides below M5 on 24 gate-level nets, the 10 um M4 run of
+``clock_gate_net_41`` among them. Its M6 guides also ran in gcell rows that
+a VDD and VSS pair of M6 straps fills (88.929 to 89.601 um against the row
+from 88.92 to 89.49 um), where the detailed router found no track and went
+to M4. The same holds for M5 guides in a column over an M5 pair (x = 190.4
+um). ``flow/clock_guides.tcl`` edits the guides before the detailed route,
+and lowers the few leaf guides above M4 to M3 and M4.
+
+The 34 pieces left on r10 are 1.0 to 4.0 um long, each within 0.4 to 4.3 um
+of a pin of its net: jogs on M2 to M4 from a tree cell's pin to the first
+free M5 track, 24 of them in a strap row or within 0.3 um of a strap
+column, and joins on M3 between clock pins of gates in adjacent rows.
+
+ECO on kept routing
+-------------------
+
+r9's routed block had +9.9 ps of hold at FF, so its ECO ran. The version of
+that run took every wire off and routed the block again on the kept guides:
+repair reached +16.3 ps on the estimate, and the route took it to +8.8 ps
+(the worst endpoint a store macro's ``we_in``, whose clock arrives 48 ps
+after its launching flop's). The stage now keeps the routing of untouched
+nets. On a copy of r9's routed block (run e4) it added 3 hold buffers and
+changed 6 nets; the router then stopped on DRT-1231 at the SE pins of two
+untouched flops (93 and 66 nets cleared around them), then left 233
+markers, and the stage fell back to routing the whole block on its guides.
+That route was stopped unfinished to free the machine for r11, so e4 has
+no timing after its route. The fallback stays, and the margins before the route are set so that
+the ECO is not needed: global route now repairs hold to 25 ps (10 ps of
+hold at FF was lost in r9's detailed route, 15 ps in r7's).
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Flow
+     - Setup at SS (ps)
+     - Hold at SS / FF (ps)
+     - Slew misses
+     - Clock pieces (trunk, leaf)
+   * - r7, routed, before the ECO
+     - 29379de
+     - +7.4
+     - +30.4 / +4.8
+     - 14
+     - 
+   * - r7, final
+     - 29379de
+     - +19.2
+     - +29.7 / +2.6
+     - 5
+     - 108, 0
+   * - r9, routed
+     - scan order, SE buffers, 20 ps at global route
+     - +24.7
+     - +35.5 / +9.9
+     - 0
+     - 
+   * - r9, final (ECO over every net)
+     - as r9
+     - +28.2
+     - +44.8 / +8.8
+     - 0
+     - 121, 6
+   * - r10, routed (no ECO needed)
+     - and clock guides, hold to 25 ps
+     - +26.7
+     - +48.6 / +13.5
+     - 0
+     - 34, 3
+
+Figures of the routed and final blocks are from the flow's extraction
+(``report_corners``) and the rules report as it stands at ``27ebc54``, which
+counts a net beside a dummy load as a leaf; r7's 131 pieces were 108 on that
+count.
+
+A subset of the sign-off command ran on r9's final block (structure,
+placement, crossings, gate-level bench, LVS, electrical, parasitics,
+corners, slack, clocks): all passed but electrical, which failed only
+because its pending row had nothing left under it. The run was stopped in
+its routing check to free memory for r10. r9's ECO is not the flow's any
+more, and none of r9's views were kept.
