@@ -233,11 +233,14 @@ to H3. The last column names the test or run that covers each case.
        ``wd_in[4]``, the macros being clocked by a tree of their own.
      - medium
      - Every macro hangs on a leaf buffer of the register tree, so its clock
-       arrives within the registers' skew. On run r7 the worst path is the
-       same one: an HB4xp67 (129 ps) that serves two other loads of
-       ``drain_word[3]`` sits on it, the 128-load select is buffered in two
-       stages (74 and 55 loads), and the macro's clock arrives 40 ps before
-       the launching register's. Not yet fixed; setup there is +19.2 ps.
+       arrives within the registers' skew. On run r7 the path still had an
+       HB4xp67 (129 ps) that served two other loads. With the scan chains
+       in tree order, hold repair no longer puts a buffer there: on run r11
+       the worst path into a store macro (``wd_in[10]``, +33.1 ps at SS)
+       has none, while the macro's clock arrives 34 ps before the launching
+       register's and the select is still buffered in two stages of 74 and
+       55 loads. The worst setup path of the block is now a counter carry
+       chain in ``u_regs`` (+28.5 ps).
      - worst setup and hold paths of the final run
    * - C6
      - VDD drop is 3.42% at lane 0's literal table on run r5, fed through

@@ -573,16 +573,23 @@ balanced by where its cells stand and not by delay cells.
 Each group is found by halving the longer side of its members' box at the
 median until it is small enough, and its driver stands at the members'
 centroid. A clock gate with more than 160 registers is cloned, one clone for
-each group, all on the gate's enable and test enable. A macro clock pin
+each group, all on the gate's enable, and each group of up to eight clones
+takes its test enable from a buffer of its own. A macro clock pin
 carries 25 fF, so each macro gets a leaf buffer of its own. After the tree is
 placed, gate-level and leaf drivers whose latest sink is more than 50 ps
 ahead of the tree's latest are moved to a slower threshold flavour (SLVT to
 LVT to RVT), which keeps the footprint and the load, in up to four rounds.
 ``clk_cfg`` (118 registers) keeps the tree builder's tree.
 
-On the routed block of run r7 the clock report reads 253.9 to 310.8 ps of
-insertion and 56.9 ps of skew at SS over all 12,065 register and macro clock
-pins, and 169.8 to 222.4 ps and 52.5 ps at FF.
+On the routed block of run r12 the clock report reads 257.5 to 305.3 ps of
+insertion and 47.8 ps of skew at SS over all 12,065 register and macro clock
+pins, and 173.6 to 208.9 ps and 35.2 ps at FF.
+
+The detailed router takes the guides of the global route, which keep the
+trunk and branch nets on M5 and M6 only in part. Before the detailed route
+the flow lifts their planar guides below M5 to M5 and M6, adds a twin beside
+every M5 or M6 guide that lies over a strap pair filling its gcell row or
+column, and lowers leaf guides above M4 (``flow/clock_guides.tcl``).
 
 The clock wiring estimate uses M5's resistance, 19 ohm/um, where the
 platform's default is 51 ohm/um. On run r4 the estimate at the tree read 12 to 13%
@@ -738,9 +745,10 @@ explains most of the difference. The clock tree and hold repair add to the
 placed count later.
 
 The plan's estimate of about 50,000 placed cells is replaced by the measured
-size, about 74,000 cells routed at 6 lanes (73,623 on run r4). Synthesis gives
-65,000, and the clock tree, the hold buffers of both corners, the tie cells
-(one for each constant input, 647) and timing repair add the rest. No
+size, about 78,000 cells routed at 6 lanes (73,623 on run r4 and 77,798 on
+run r12, with the own clock tree). Synthesis gives 65,000, and the clock
+tree, the hold buffers of both corners, the tie cells (one for each constant
+input, 647) and timing repair add the rest. No
 function was cut and nothing was added to reach a size.
 
 The outline follows from the synthesized area. 8,819 um2 of cells and 26,408

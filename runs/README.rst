@@ -251,3 +251,69 @@ ideal clocks until the tree is built.
      - 77,574
      - 55.3%
      - Sign-off run on the own clock tree
+   * - r9, scan order and test-enable buffers, in the build folder from 3_place
+     - 6ac95b1
+     - GDS; a part of the sign-off run
+     - +28.2 (extracted)
+     - 0
+     - +44.8 (SS), +8.8 (FF), extracted, after an ECO over every net
+     - 0
+     - 0 (router)
+     -
+     -
+     - Scan order, clock guides and the ECO on kept routing
+   * - k1 to k3, trunk and branch nets of r9 routed alone, guides edited
+     - 6ac95b1
+     - detailed route of the clock nets
+     -
+     -
+     -
+     -
+     - 116, 74 and 32 clock pieces off M5 and M6
+     -
+     -
+     - Scan order, clock guides and the ECO on kept routing
+   * - e4, incremental ECO on r9's routing
+     - 6ac95b1
+     - ECO route, fell back to the whole block, stopped
+     - +24.7 (estimate after repair)
+     - 0
+     - +44.9 (SS), +16.3 (FF), estimate after repair
+     -
+     - DRT-1231 twice, then 233 markers
+     - r9 and 3 hold cells
+     -
+     - Scan order, clock guides and the ECO on kept routing
+   * - r10, clock guides and 25 ps of hold at global route, from 5_1_grt
+     - 6ac95b1
+     - GDS
+     - +26.7 (extracted)
+     - 0
+     - +48.6 (SS), +13.5 (FF), extracted, no ECO needed
+     - 0
+     - 0 (router)
+     -
+     -
+     - Scan order, clock guides and the ECO on kept routing
+   * - r11, r10 with leaf guides lowered, from 5_1_grt
+     - 6ac95b1
+     - GDS and views
+     - +28.5 (extracted)
+     - 0
+     - +47.5 (SS), +13.6 (FF), extracted, no ECO needed
+     - 0
+     - 0 (router)
+     - 77,798
+     - 55.3%
+     - Scan order, clock guides and the ECO on kept routing
+   * - r12, make signoff from a clean clone of 6fb7fed, then signoff run --record and --release
+     - 6ac95b1
+     - sign-off verdict (PASS; release run FAIL on one planted fault)
+     - +28.5
+     - 0
+     - +47.5 (SS), +13.6 (FF)
+     - 0
+     - 0 (router); 0 judged in the DRC deck
+     - 77,798
+     - 55.3%
+     - Scan order, clock guides and the ECO on kept routing

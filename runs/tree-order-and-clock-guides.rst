@@ -173,3 +173,73 @@ corners, slack, clocks): all passed but electrical, which failed only
 because its pending row had nothing left under it. The run was stopped in
 its routing check to free memory for r10. r9's ECO is not the flow's any
 more, and none of r9's views were kept.
+
+Run r12
+-------
+
+Run r12 is a clean clone of ``6fb7fed`` (the flow of r11, with r11's
+Liberty models in ``views/``). ``make signoff SIGNOFF_FLAGS="--release
+--record"`` built every stage, gave r11's routed database bit for bit (the
+same ``5_2_route.odb``), needed no ECO, and ran our own reports, but its
+sign-off step stopped at once::
+
+    SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own
+
+So the command was run twice more on that build, ``--record`` and
+``--release`` each in a run of its own::
+
+    SIGNOFF PASS bsu: 30 passed; not applicable: frozen, antenna, levels, record
+    SIGNOFF FAIL bsu (not signed off): 30 passed; failed: faults; not applicable: frozen, antenna, levels
+
+The release run failed only on the planted fault ``clock_trunk_on_m3``: its
+command, ``make rules-clock-layers``, fails on the clean block too, so the
+fault can't be told apart while the clock layers are open.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (r12)
+     - Value
+   * - Setup at SS, func and shift
+     - +28.5 ps, +321.6 ps (a counter carry chain in ``u_regs``)
+   * - Hold at SS and FF
+     - +47.5 ps, +13.6 ps (a scan link into ``u_seq_buffer``)
+   * - Worst slew and capacitance
+     - 319.1 ps at FF (limit 320), 16.9 fF (limit 23.0)
+   * - Port skew of ``clk_core`` at SS
+     - 18.6 ps
+   * - Static drop at SS
+     - VDD 1.02%, VSS 1.06%
+   * - Clock insertion and skew at SS (our clock report)
+     - 257.5 to 305.3 ps, 47.8 ps
+   * - Clock pieces off their layers (rules report)
+     - 34 trunk (53.8 um), 4 leaf (5.5 um)
+   * - Placed cells, SLVT share, utilization
+     - 77,798, 1.86%, 55.3%
+
+Our own reset check, scan flush through the reordered chains, clock report
+(both modes and corners), design figures and abstract check passed; the
+rules report passed reserved tracks (0 of 10,606 M7 shapes) and padding and
+failed on the clock layers. ``runs/signoff.csv`` is r12's record.
+
+The worst setup path at SS is the carry chain of an event counter in
+``u_regs`` (from the sign-off command's ``timing/func/SS/setup.rpt``,
+clock-tree stages left out)::
+
+    u_regs.counter[65]$_SDFF_PP0_/CLK       0.2859
+    u_regs.counter[65]$_SDFF_PP0_/QN        0.3527
+    u_regs.g1227 ... g1242 (16 OR gates)    1.0678
+    u_regs.counter[95]$_SDFF_PP0_/D         1.1102  data arrival
+    u_regs.counter[95]$_SDFF_PP0_/CLK       1.1549  (909 ps later)
+                                            1.1387  data required
+                                            0.0285  slack (MET)
+
+The worst ``clk_core`` hold path at FF is a scan link between two gate
+groups of ``u_seq_buffer``, clocked 40 ps apart (``timing/func/FF/hold.rpt``)::
+
+    u_seq_buffer.g_channel[1].we_q$_DFF_P_/CLK        0.1593
+    u_seq_buffer.g_channel[1].we_q$_DFF_P_/QN         0.2038
+    u_seq_buffer.g_channel[0].wdata_q[70]$_DFF_P_/SI  0.2079  data arrival
+    u_seq_buffer.g_channel[0].wdata_q[70]$_DFF_P_/CLK 0.1994
+                                                      0.1944  data required
+                                                      0.0136  slack (MET)

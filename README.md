@@ -11,7 +11,7 @@ with 20 SRAM macros, placed eight times on the chip.
 
 <img src="doc/figures/bsu_routed.png" alt="Routed layout" width="300"> <img src="doc/figures/bsu_clock_tree.png" alt="Clock tree" width="300">
 
-Left, the routed layout of run r7: the six sequence-buffer strips along the
+Left, the routed layout of run r12: the six sequence-buffer strips along the
 north edge, the eight literal tables in the south-west, the six
 segment-store macros along the south edge and the keep-out in the
 north-east corner. Right, the clock nets of the same layout over the cells,
@@ -32,13 +32,14 @@ the 52% utilization rule gives on that RTL is 233.712 um by 304.560 um
 ## Targets and results
 
 Bench, coverage, mutant and netlist figures come from the sign-off command
-on the RTL of `6ac95b1`. Routed and sign-off figures are from run r7:
-`make signoff SIGNOFF_FLAGS=--record` in a clean clone of `29379de` (run
-record "Sign-off run on the own clock tree"). Run r8 repeated it with slew
-margins in the ECO stage and read 41 slew pins instead of 5; the margins were
-taken out again, so the flow of this commit is r7's.
+on the RTL of `6ac95b1`. Routed and sign-off figures are from run r12, a
+clean clone of `6fb7fed`: `make signoff` built every stage and ran our own
+reports, and `signoff run signoff/bsu.toml --record` then gave the verdict
+on that build (run record "Scan order, clock guides and the ECO on kept
+routing"). The commits after `6fb7fed` change documents, records and the
+pending list only, so the flow of this commit is r12's.
 
-| Target | Limit | Measured (r7) | Status |
+| Target | Limit | Measured (r12) | Status |
 |---|---|---|---|
 | Intake sequences per cycle | at least 1.0 | 1.0 | met |
 | Intake literal bytes per cycle | at least 4.0 | 4.0 | met |
@@ -49,34 +50,36 @@ taken out again, so the flow of this commit is r7's.
 | Gate-level bench, equivalence, RTL match, crossings, structure | pass | pass | met |
 | Utilization at the floorplan | 52% | 51.8% (55.3% routed) | met |
 | Outline | 1.3 : 1, at most 71,179.4 um2 | 233.712 x 304.560 um, 71,179.3 um2 | met |
-| Placed cells | about 50,000 in the plan | 77,570 | estimate corrected in the specification, section Size |
-| SLVT share | at most 32% of cells | 1.8% | met |
+| Placed cells | about 50,000 in the plan | 77,798 | estimate corrected in the specification, section Size |
+| SLVT share | at most 32% of cells | 1.86% | met |
 | Global-route overflow | 0 | 0 | met |
-| Setup at SS, func and shift | 0 ps | +19.2 ps, +321.9 ps | met |
-| Hold at every corner, func and shift | 0 ps | +29.7 ps at SS, +2.6 ps at FF | met; 10 ps margin for the top open |
-| Port skew | 5% of the period | 28.2 ps | met |
-| Clock insertion delay at SS | at most 350 ps | 253.9 to 310.8 ps (our clock report) | met |
-| Clock skew at SS | at most 80 ps | 56.9 ps (our clock report) | met |
+| Setup at SS, func and shift | 0 ps | +28.5 ps, +321.6 ps | met |
+| Hold at every corner, func and shift | 0 ps, and 10 ps for flat timing at the top | +47.5 ps at SS, +13.6 ps at FF | met |
+| Port skew | 5% of the period | 18.6 ps | met |
+| Clock insertion delay at SS | at most 350 ps | 257.5 to 305.3 ps (our clock report) | met |
+| Clock skew at SS | at most 80 ps | 47.8 ps (our clock report) | met |
 | Routing | no router marker, no open or short | 0 | met |
 | LVS (shapes and pins against the GDS) | pass | pass | met |
-| DRC deck | no marker | 0 judged in 149 sampled windows | met |
-| Electrical (slew) | Liberty limits | 5 pins up to 363.8 ps at FF against 320 ps | open |
-| Static IR drop at SS | 2% per rail | VDD 1.02%, VSS 1.05% | met |
-| Rules: block wires on reserved M7 tracks | 0 | 0 of 10,645 M7 shapes | met |
+| DRC deck | no marker | 0 judged in 149 sampled windows (62,773 markers in 17 rules that stock blocks break too) | met |
+| Electrical (slew, capacitance) | Liberty limits | no pin over | met |
+| Static IR drop at SS | 2% per rail | VDD 1.02%, VSS 1.06% | met |
+| Rules: block wires on reserved M7 tracks | 0 | 0 of 10,606 M7 shapes | met |
 | Rules: padding on listed instances | every one | every one of 14,202 | met |
-| Rules: clock wiring above the leaf level off M5 and M6 | 0 | 131 pieces, 335.0 um | open |
-| Hand-off views rebuilt equal | equal | pin order equal; abstract and models differ from the committed ones of r4 | renewed from r7 |
+| Rules: clock wiring above the leaf level off M5 and M6 | 0 | 34 trunk pieces (53.8 um), 4 leaf pieces above M4 (5.5 um) | open after three attempts |
+| Hand-off views rebuilt equal | equal | abstract, pin order and both models equal | met |
 | Power on the workload | reported | 154.2 mW at 0.909 ns | reported |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: 26 passed; ir, drc (pending rows only), rebuilt failed; electrical open | open |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS: 30 passed | met; the rules report is not clean |
 
 ## Status
 
 The whole block is written at full size (RTL, testbench, reference model,
 constraints and the flow) and has gone from a clean checkout through
-synthesis, placement, the clock tree, routing, a timing ECO, GDS, the
-hand-off views and the whole sign-off run in both modes (runs r3, r4 and
-r7). The RTL, the testbench with coverage and mutants, the constraints and
-the flow through placement are in CI. The block is not signed off.
+synthesis, placement, the clock tree, routing, the timing ECO stage, GDS,
+the hand-off views and the whole sign-off run in both modes (runs r3, r4,
+r7 and r12). The RTL, the testbench with coverage and mutants, the
+constraints and the flow through placement are in CI. The sign-off
+command passes the block (SIGNOFF PASS on r12), but the block is not done:
+the rules report still fails on the clock layers.
 
 What is closed:
 - The specification, the interface specification, the design review table
@@ -86,38 +89,56 @@ What is closed:
   and decision figures; coverage and mutants pass their bars, and coverage
   runs in CI. Seven mutants survive; `doc/verification.rst` gives the
   reason for each.
-- On the routed block of r7 the sign-off command passed setup and hold in
-  both modes at SS, TT and FF, routing, LVS, the DRC deck, the static drop,
-  the gate-level bench, equivalence, the RTL match, crossings, structure,
-  clocks, constraints, power, goals and the planted faults of our own
-  checks.
+- On the routed block of r12 the sign-off command passed every check:
+  setup and hold in both modes at SS, TT and FF, slew and capacitance,
+  routing, LVS, the DRC deck, the grid and the static drop, the gate-level
+  bench, equivalence, the RTL match, crossings, structure, clocks,
+  constraints, power, goals, the rebuilt views and the planted faults of
+  our own checks. Hold at FF is +13.6 ps, above the 10 ps that flat timing
+  at the top needs.
 - `clk_core` has a tree of our own (`flow/clock_tree.tcl`, specification
-  section Clock tree), which meets the insertion and skew targets with 39 ps
-  and 23 ps to spare; the tree builder's tree had missed both.
+  section Clock tree), which meets the insertion and skew targets with 45 ps
+  and 32 ps to spare.
+- Once the tree is built, the scan chains are reordered along it, which
+  took the worst hold paths at FF off the scan links; global route repairs
+  to 20 ps of setup and 25 ps of hold, and the routed block of r12 needed
+  no ECO.
+- Clock-gate clones take their test enable from buffers of their own, and
+  no pin is over its slew limit.
 - The grid was sized from the sign-off command's figures and its stacks
   redrawn (run record "Power grid for the literal tables").
 - The abstract leaves every reserved M7 track and the keep-out open, and
   `make abstract-check` shows it in all four orientations.
 - Our own reset check, the scan flush through all eight chains, the
-  abstract check, utilization, SLVT share, padding and the reserved M7
-  tracks pass.
+  abstract check, the clock report, utilization, SLVT share, padding and
+  the reserved M7 tracks pass.
 
 What is open (each is listed in `signoff/pending` with its figure):
-- Clock wiring above the leaf level leaves M5 and M6 in 131 pieces, where
-  the detailed router bridges a blocked M6 run on M4 or joins the clock
-  pins of gates in adjacent rows on M3.
-- Five test-enable pins of clock-gate clones are up to 44 ps over the slew
-  limit after the ECO's full reroute. Slew margins in the ECO's repair made
-  it 41 pins (run r8), since they act on the new global route and not on
-  the route that follows.
-- Hold at FF holds 2.6 ps after the last route, against the 10 ps that flat
-  timing at the top needs. The ECO stage still reroutes the whole block; an
-  incremental version left 108 router markers (run record "Timing ECO
-  without a full reroute").
-- The worst setup path into a store macro still carries a hold buffer that
-  serves two other loads (design review C5).
-- The views in `views/` are r7's; the sign-off run compares them with its
-  own. No release has been made.
+- Clock wiring above the leaf level leaves M5 and M6 in 34 pieces (53.8
+  um), and 4 leaf pieces (5.5 um) lie above M4. Three attempts missed zero:
+  the tree builder's tree with the clock layer range at global route (r4,
+  2,838 pieces), our own tree (r7, 108 on today's count), and guides edited
+  before the detailed route (`flow/clock_guides.tcl`, r11 and r12). What is
+  left are jogs of 1 to 4 um from tree-cell pins to the first free M5 track,
+  most beside a strap row or column, and joins between the clock pins of
+  gates in adjacent rows. Placing the tree cells clear of the strap rows and
+  columns is the next thing to try.
+- The release run (`signoff run --release` on r12's build) fails only on
+  the planted clock-layer fault, which can't fail a check that already
+  fails, so release 1.0 is not made (see Release below).
+
+## Release
+
+Release 1.0 is not made. The candidate is commit `6fb7fed`, built by
+run r12 in a clean clone: `make signoff` built every stage, the views and
+our own reports, and `signoff run` then gave SIGNOFF PASS with `--record`
+(`runs/signoff.csv`). With `--release` the same build gives SIGNOFF FAIL
+on one item, the fault `clock_trunk_on_m3`, because `make
+rules-clock-layers` fails on the clean block too. The release waits for the
+clock layers. Every view is rebuilt by `make views` from a clean checkout
+(`build/bsu/views/`); the GDS of r12 is `build/bsu/6_final.gds`,
+151,616,348 bytes, SHA-256
+`12132e3d75ab777985267d98f5ba9188d2632e316b450e7ae6258a180b971106`.
 
 ## Building
 
