@@ -273,6 +273,17 @@ ideal clocks until the tree is built.
      -
      -
      - Scan order, clock guides and the ECO on kept routing
+   * - k4, as k3 on r11's global route, M5 and M6 straps taken out
+     - 6ac95b1
+     - detailed route of the clock nets
+     -
+     -
+     -
+     -
+     - 12 clock pieces off M5 and M6
+     -
+     -
+     - Scan order, clock guides and the ECO on kept routing
    * - e4, incremental ECO on r9's routing
      - 6ac95b1
      - ECO route, fell back to the whole block, stopped

@@ -102,6 +102,18 @@ of a pin of its net: jogs on M2 to M4 from a tree cell's pin to the first
 free M5 track, 24 of them in a strap row or within 0.3 um of a strap
 column, and joins on M3 between clock pins of gates in adjacent rows.
 
+Run k4 routed the trunk and branch nets of r11's global route alone with
+the edited guides, as k3 did, but with every M5 and M6 strap shape taken
+out of the copy, to see how much of the rest the straps cause. It left 12
+pieces: two M4 runs of 14 and 21 um on ``clock_trunk_net_14`` and one of 7
+um on ``clock_trunk_net_9``, and nine joins of 1.1 to 1.6 um on M2 and M3
+between the pins of two tree cells of one net that stand side by side
+(``clock_leaf_823`` and ``clock_leaf_826``, for example). So about two
+thirds of what is left comes from pins under or beside the straps, and the
+rest from sibling tree cells placed next to each other. Placing the tree
+cells clear of the strap rows and columns, and siblings apart, is the next
+attempt; it is not made yet.
+
 ECO on kept routing
 -------------------
 
