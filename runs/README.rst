@@ -284,6 +284,17 @@ ideal clocks until the tree is built.
      -
      -
      - Scan order, clock guides and the ECO on kept routing
+   * - k5, tree cells moved clear of the straps, clock nets routed alone
+     - 6ac95b1
+     - detailed route of the clock nets
+     - +2.7 (tree stage)
+     - 0
+     - +37.1 (SS), +12.2 (FF), tree stage
+     -
+     - 25 clock pieces off M5 and M6
+     -
+     -
+     - Scan order, clock guides and the ECO on kept routing
    * - e4, incremental ECO on r9's routing
      - 6ac95b1
      - ECO route, fell back to the whole block, stopped

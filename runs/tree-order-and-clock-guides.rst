@@ -110,9 +110,23 @@ um on ``clock_trunk_net_9``, and nine joins of 1.1 to 1.6 um on M2 and M3
 between the pins of two tree cells of one net that stand side by side
 (``clock_leaf_823`` and ``clock_leaf_826``, for example). So about two
 thirds of what is left comes from pins under or beside the straps, and the
-rest from sibling tree cells placed next to each other. Placing the tree
-cells clear of the strap rows and columns, and siblings apart, is the next
-attempt; it is not made yet.
+rest from sibling tree cells placed next to each other.
+
+Run k5 tried the first half of that on a copy of the flow: after the tree,
+every tree cell with a clock pin in an M6 strap row or within 0.2 um of an
+M5 strap column moved by up to 0.86 um across and 0.81 um up or down to a
+clear spot (819 cells), before legalization. The tree stage's figures stayed
+within 1 ps of r11's (setup +2.7 ps at SS, hold +12.2 ps at FF), and
+global route then left 35 planar runs to lift and 102 twins to add, against
+70 and 302. Routed alone, the trunk and branch nets left 25 pieces (43.1
+um) against k3's 32 (52.7 um). Most of the 25 are joins of 1.0 to 1.6 um
+between clock pins of sibling gates and buffers less than 1 um apart, so
+moving cells clear of the straps alone does not reach zero, and the step
+is not in the flow. Keeping siblings apart is what is left to try.
+
+Runs k1 to k5 and e4 were made with scratch scripts (the trunk-only route
+sets every other net special and takes its guides off), which are not in
+the repository, so only their figures are kept here.
 
 ECO on kept routing
 -------------------

@@ -122,9 +122,10 @@ What is open (each is listed in `signoff/pending` with its figure):
   left are jogs of 1 to 4 um from tree-cell pins to the first free M5 track,
   most beside a strap row or column, and joins between the clock pins of
   gates in adjacent rows. With the M5 and M6 straps taken out of a copy,
-  the same guides leave 12 pieces (run k4), so placing the tree cells clear
-  of the strap rows and columns, and sibling cells apart, is the next
-  thing to try.
+  the same guides leave 12 pieces (run k4); moving the tree cells clear of
+  the straps took the clock nets routed alone from 32 to 25 pieces (run
+  k5, not in the flow), most of them joins between sibling cells less than
+  1 um apart. Keeping siblings apart is the next thing to try.
 - The release run (`signoff run --release` on r12's build) fails only on
   the planted clock-layer fault, which can't fail a check that already
   fails, so release 1.0 is not made (see Release below).
