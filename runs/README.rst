@@ -328,7 +328,7 @@ ideal clocks until the tree is built.
      - 77,798
      - 55.3%
      - Scan order, clock guides and the ECO on kept routing
-   * - r12, make signoff from a clean clone of 6fb7fed, then signoff run --record and --release
+   * - r12, make signoff from a clean clone of 6fb7fed, signoff run --release, make signoff SIGNOFF_FLAGS=--record
      - 6ac95b1
      - sign-off verdict (PASS; release run FAIL on one planted fault)
      - +28.5

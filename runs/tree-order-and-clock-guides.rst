@@ -212,10 +212,14 @@ sign-off step stopped at once::
     SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own
 
 So the command was run twice more on that build, ``--record`` and
-``--release`` each in a run of its own::
+``--release`` each in a run of its own, and then ``make signoff
+SIGNOFF_FLAGS=--record`` once more in the same clone, which redid only the
+ECO stage's check, the sign-off command and our own reports, and wrote the
+same record::
 
     SIGNOFF PASS bsu: 30 passed; not applicable: frozen, antenna, levels, record
     SIGNOFF FAIL bsu (not signed off): 30 passed; failed: faults; not applicable: frozen, antenna, levels
+    SIGNOFF PASS bsu: 30 passed; not applicable: frozen, antenna, levels, record
 
 The release run failed only on the planted fault ``clock_trunk_on_m3``: its
 command, ``make rules-clock-layers``, fails on the clean block too, so the
@@ -242,6 +246,12 @@ fault can't be told apart while the clock layers are open.
      - 34 trunk (53.8 um), 4 leaf (5.5 um)
    * - Placed cells, SLVT share, utilization
      - 77,798, 1.86%, 55.3%
+
+A weakness of the flow showed in r12's logs: when the ECO stage has
+nothing to repair it copies the routed database, and the copy keeps the
+routed database's date, so every later call of make runs the ECO stage's
+check again (about 90 s). The content, and so every later stage, stays the
+same.
 
 Our own reset check, scan flush through the reordered chains, clock report
 (both modes and corners), design figures and abstract check passed; the

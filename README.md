@@ -33,10 +33,9 @@ the 52% utilization rule gives on that RTL is 233.712 um by 304.560 um
 
 Bench, coverage, mutant and netlist figures come from the sign-off command
 on the RTL of `6ac95b1`. Routed and sign-off figures are from run r12, a
-clean clone of `6fb7fed`: `make signoff` built every stage and ran our own
-reports, and `signoff run signoff/bsu.toml --record` then gave the verdict
-on that build (run record "Scan order, clock guides and the ECO on kept
-routing"). The commits after `6fb7fed` change documents, records and the
+clean clone of `6fb7fed`: `make signoff SIGNOFF_FLAGS=--record` built every
+stage, ran the sign-off command and our own reports, and gave SIGNOFF PASS
+(run record "Scan order, clock guides and the ECO on kept routing"). The commits after `6fb7fed` change documents, records and the
 pending list only, so the flow of this commit is r12's.
 
 | Target | Limit | Measured (r12) | Status |
@@ -133,9 +132,8 @@ What is open (each is listed in `signoff/pending` with its figure):
 ## Release
 
 Release 1.0 is not made. The candidate is commit `6fb7fed`, built by
-run r12 in a clean clone: `make signoff` built every stage, the views and
-our own reports, and `signoff run` then gave SIGNOFF PASS with `--record`
-(`runs/signoff.csv`). With `--release` the same build gives SIGNOFF FAIL
+run r12 in a clean clone, where `make signoff SIGNOFF_FLAGS=--record` gave
+SIGNOFF PASS (`runs/signoff.csv`). With `--release` the same build gives SIGNOFF FAIL
 on one item, the fault `clock_trunk_on_m3`, because `make
 rules-clock-layers` fails on the clean block too. The release waits for the
 clock layers. Every view is rebuilt by `make views` from a clean checkout
