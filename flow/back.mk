@@ -16,7 +16,7 @@ views: $(BUILD)/bsu_ss.lib $(BUILD)/bsu_ff.lib
 
 # Clock tree and repair at both corners
 $(BUILD)/cts.hash: $(BUILD)/3_place.odb FORCE
-	$(call stamp,cat $(BUILD)/place.hash $(BACK_TCL) flow/cts.tcl flow/clock_tree.tcl flow/scan_order.tcl $(SDC))
+	$(call stamp,cat $(BUILD)/place.hash $(BACK_TCL) flow/cts.tcl flow/clock_tree.tcl flow/tree_spacing.tcl flow/clock_guides.tcl flow/scan_order.tcl $(SDC))
 
 $(BUILD)/4_cts.odb: $(BUILD)/cts.hash
 	$(OPENROAD) flow/cts.tcl > $(LOGS)/4_cts.log 2>&1 \

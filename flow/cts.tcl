@@ -23,6 +23,15 @@ clock_tree_synthesis -clk_nets clk_cfg -root_buf BUFx12_ASAP7_75t_SL -buf_list B
   -apply_ndr none
 detailed_placement
 
+# Tree cells clear of the straps and apart from the other pins of their
+# trunk and branch nets, then held (flow/tree_spacing.tcl)
+source $flow_root/flow/clock_guides.tcl
+source $flow_root/flow/tree_spacing.tcl
+set trunk_nets [clock_trunk_nets [ord::get_db_block]]
+set tree_cells [lindex [space_tree_cells [ord::get_db_block] $trunk_nets 3.0 5.0] 0]
+detailed_placement
+check_tree_spacing [ord::get_db_block] $trunk_nets $tree_cells 3.0
+
 # Scan chains in tree order, so that most links join flops of one leaf
 source $flow_root/flow/scan_order.tcl
 order_chains_by_tree $build_dir/scan_chains.txt $build_dir/scan_chains_tree.txt 7 clk_core
