@@ -43,8 +43,12 @@ if {$step eq "global"} {
   # it, so setup is repaired to 20 ps and hold to 25 ps.
   # The scan controls are left free, as at the tree, so that shift paths
   # get hold repair too.
+  # The estimate of a long net reads low: on run r13 a two-pin net of 150
+  # um that the global router put on M3 read 215 ps of slew here and 329.9
+  # ps extracted, over the 320 ps limit, which set off the ECO stage. So
+  # no net runs longer than 100 um unbuffered.
   unset_case_analysis [get_ports {scan_en scan_mode}]
-  repair_design -slew_margin 10 -cap_margin 10
+  repair_design -slew_margin 10 -cap_margin 10 -max_wire_length 100
   repair_timing -setup -setup_margin 20 -repair_tns 100 -max_passes 4000
   report_corners global_route_setup
   repair_timing -hold -hold_margin 25 -setup_margin 20
