@@ -46,9 +46,12 @@ $(BUILD)/5_2_route.odb: $(BUILD)/route.hash
 $(BUILD)/eco.hash: $(BUILD)/5_2_route.odb FORCE
 	$(call stamp,cat $(BUILD)/route.hash $(BACK_TCL) flow/eco.tcl $(SDC))
 
+# With nothing to repair the stage copies the routed database, which keeps
+# that file's date, so the target is touched to stand newer than its hash.
 $(BUILD)/5_3_eco.odb: $(BUILD)/eco.hash
 	$(OPENROAD) flow/eco.tcl > $(LOGS)/5_3_eco.log 2>&1 \
 	  || { tail -20 $(LOGS)/5_3_eco.log; exit 1; }
+	@touch $@
 	@tail -1 $(LOGS)/5_3_eco.log
 
 # Fill, final database, DEF, picture and GDS
