@@ -201,11 +201,15 @@ to H3. The last column names the test or run that covers each case.
        whole gcell row or column. ``flow/clock_guides.tcl`` lifts the first
        to M5 and M6, gives the second a twin beside the straps, and lowers
        leaf guides above M4. Routed alone, the trunk nets went from 116 to
-       32 pieces. The rest, 1 to 4 um each, are jogs from tree-cell pins to
-       the first free M5 track and joins between gates in adjacent rows.
-       Open.
-     - run record "Scan order, clock guides and the ECO on kept routing";
-       ``make rules`` on the routed block (clock layers)
+       32 pieces. The tree stage then moves every tree cell with a pin on a
+       trunk or branch net clear of the straps and 3 um from the other pins
+       of its net, and holds it there (``flow/tree_spacing.tcl``): 10
+       pieces routed alone (run k6), and 8 (13.4 um) with no leaf piece on
+       the full route of r14. What is left are M4 jogs of 1 to 3 um and
+       one M3 run, most at a clock pin of a gate. Open.
+     - run records "Scan order, clock guides and the ECO on kept routing"
+       and "Tree cell spacing"; ``make rules`` on the routed block (clock
+       layers)
    * - C3
      - The ECO stage takes every signal wire off and routes again, so each
        pass moves setup at SS by up to 19 ps and hold at FF by up to 12 ps.
@@ -214,10 +218,13 @@ to H3. The last column names the test or run that covers each case.
        changed ones; after three attempts with DRT-1231 or markers it routes
        the whole block on its kept guides (run e4 fell back so, and a full
        route on kept guides took 7.5 ps of hold at FF on r9). Margins before
-       the route are set so that the ECO is not needed, and on r10 it was
-       not.
-     - run records "Timing ECO without a full reroute" and "Scan order,
-       clock guides and the ECO on kept routing"
+       the route are set so that the ECO is not needed, and on r10 to r12
+       and r14 it was not. On r13 it was (one pin over its slew limit, see
+       C8), and its routes failed: DRT-1231 twice on untouched scan pins,
+       then 17 markers that a route of the whole block on its kept guides
+       left too. An ECO that reroutes on this block is not reliable. Open.
+     - run records "Timing ECO without a full reroute", "Scan order,
+       clock guides and the ECO on kept routing" and "Tree cell spacing"
    * - C4
      - A block placed eight times and timed flat at the top reads hold 4 to
        6 ps worse inside the block than alone, and r4 left 4.7 ps of setup
@@ -240,7 +247,9 @@ to H3. The last column names the test or run that covers each case.
        has none, while the macro's clock arrives 34 ps before the launching
        register's and the select is still buffered in two stages of 74 and
        55 loads. The worst setup path of the block is now a counter carry
-       chain in ``u_regs`` (+28.5 ps).
+       chain in ``u_regs`` (+28.5 ps on r12, +26.7 ps on r14). On r14 the
+       worst hold path at FF in mode func ends at a store macro's
+       ``wd_in[18]`` (+17.5 ps).
      - worst setup and hold paths of the final run
    * - C6
      - VDD drop is 3.42% at lane 0's literal table on run r5, fed through
@@ -269,7 +278,10 @@ to H3. The last column names the test or run that covers each case.
        margins on its routed estimate before timing repair. The last pins
        over (r7) were the test enables of clock-gate clones, far tails of a
        ``scan_en`` net (378 ps extracted against 253 ps estimated); each
-       group of clones now has a buffer of its own on that net.
+       group of clones now has a buffer of its own on that net. On r13 a
+       two-pin net of 150 um on M3 read 329.9 ps extracted against 215 ps
+       estimated; global route now buffers every net longer than 100 um,
+       and r14 has no pin over.
      - run records "Timing ECO without a full reroute" and "Scan order,
        clock guides and the ECO on kept routing"; electrical check of the
        final run

@@ -581,15 +581,21 @@ ahead of the tree's latest are moved to a slower threshold flavour (SLVT to
 LVT to RVT), which keeps the footprint and the load, in up to four rounds.
 ``clk_cfg`` (118 registers) keeps the tree builder's tree.
 
-On the routed block of run r12 the clock report reads 257.5 to 305.3 ps of
-insertion and 47.8 ps of skew at SS over all 12,065 register and macro clock
-pins, and 173.6 to 208.9 ps and 35.2 ps at FF.
+On the routed block of run r14 the clock report reads 255.5 to 304.8 ps of
+insertion and 49.3 ps of skew at SS over all 12,065 register and macro clock
+pins, and 171.9 to 206.9 ps and 35.0 ps at FF.
 
 The detailed router takes the guides of the global route, which keep the
 trunk and branch nets on M5 and M6 only in part. Before the detailed route
 the flow lifts their planar guides below M5 to M5 and M6, adds a twin beside
 every M5 or M6 guide that lies over a strap pair filling its gcell row or
 column, and lowers leaf guides above M4 (``flow/clock_guides.tcl``).
+Before that, once both trees are built, every tree cell with a pin on a
+trunk or branch net moves by whole sites and rows, within 5 um, to a free
+place where those pins are 0.2 um clear of the M5 and M6 straps and 3 um
+from every other pin of the same net, and is held there
+(``flow/tree_spacing.tcl``), since the detailed router joins pins of one
+net that stand side by side on M2 or M3.
 
 The clock wiring estimate uses M5's resistance, 19 ohm/um, where the
 platform's default is 51 ohm/um. On run r4 the estimate at the tree read 12 to 13%
@@ -687,7 +693,9 @@ Manufacturability rules
        reserved ones, counted from the die's west edge
      - block shapes on reserved tracks, zero
    * - Clock above the leaf level on M5 and M6
-     - layer range for non-leaf clock nets, M2 to M4 for leaf nets
+     - layer range for non-leaf clock nets, M2 to M4 for leaf nets; tree
+       cells placed clear of the straps and apart, guides edited before
+       the detailed route (section Clock tree)
      - clock wiring off those layers, zero
    * - One site of padding on each side of every flop and every cell with
        six or more signal pins
@@ -745,8 +753,8 @@ explains most of the difference. The clock tree and hold repair add to the
 placed count later.
 
 The plan's estimate of about 50,000 placed cells is replaced by the measured
-size, about 78,000 cells routed at 6 lanes (73,623 on run r4 and 77,798 on
-run r12, with the own clock tree). Synthesis gives 65,000, and the clock
+size, about 78,000 cells routed at 6 lanes (73,623 on run r4, 77,798 on
+run r12 and 77,988 on run r14, with the own clock tree). Synthesis gives 65,000, and the clock
 tree, the hold buffers of both corners, the tie cells (one for each constant
 input, 647) and timing repair add the rest. No
 function was cut and nothing was added to reach a size.

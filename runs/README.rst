@@ -339,3 +339,47 @@ ideal clocks until the tree is built.
      - 77,798
      - 55.3%
      - Scan order, clock guides and the ECO on kept routing
+   * - k6, tree cells clear of the straps and 3 um from the pins of their net, clock nets routed alone
+     - 6ac95b1
+     - detailed route of the clock nets
+     - +2.7 (tree stage), +18.9 (global route)
+     - 0
+     - +12.2 (FF) at the tree stage, +24.6 (FF) at global route
+     - 0
+     - 10 clock pieces off M5 and M6
+     -
+     -
+     - Tree cell spacing
+   * - k7, as k6 and 1 um from the pins of other trunk nets, clock nets routed alone
+     - 6ac95b1
+     - detailed route of the clock nets
+     - +19.6 (global route)
+     - 0
+     - +25.0 (FF) at global route
+     - 0
+     - 10 clock pieces off M5 and M6
+     -
+     -
+     - Tree cell spacing
+   * - r13, make signoff from a clean clone of 3371273
+     - 6ac95b1
+     - ECO stage, stopped
+     - +26.8 (extracted, before the ECO)
+     - 0
+     - +45.9 (SS), +16.4 (FF), extracted, before the ECO
+     - 0
+     - 0 (router); 8 clock pieces off M5 and M6; ECO route DRT-1231 twice, then 17 markers
+     -
+     -
+     - Tree cell spacing
+   * - r14, make signoff SIGNOFF_FLAGS=--record from a clean clone of 6105b15, again at d9c027c with its models
+     - 6ac95b1
+     - sign-off verdict (PASS)
+     - +26.7
+     - 0
+     - +46.7 (SS), +17.2 (FF), no ECO needed
+     - 0
+     - 0 (router); 0 judged in the DRC deck; 8 clock pieces off M5 and M6
+     - 77,988
+     - 55.4%
+     - Tree cell spacing

@@ -122,7 +122,8 @@ global route then left 35 planar runs to lift and 102 twins to add, against
 um) against k3's 32 (52.7 um). Most of the 25 are joins of 1.0 to 1.6 um
 between clock pins of sibling gates and buffers less than 1 um apart, so
 moving cells clear of the straps alone does not reach zero, and the step
-is not in the flow. Keeping siblings apart is what is left to try.
+is not in the flow. Keeping siblings apart is what is left to try; the
+run record "Tree cell spacing" follows it.
 
 Runs k1 to k5 and e4 were made with scratch scripts (the trunk-only route
 sets every other net special and takes its guides off), which are not in
@@ -251,7 +252,8 @@ A weakness of the flow showed in r12's logs: when the ECO stage has
 nothing to repair it copies the routed database, and the copy keeps the
 routed database's date, so every later call of make runs the ECO stage's
 check again (about 90 s). The content, and so every later stage, stays the
-same.
+same. Since ``6105b15`` the target is touched after the stage (run record
+"Tree cell spacing").
 
 Our own reset check, scan flush through the reordered chains, clock report
 (both modes and corners), design figures and abstract check passed; the

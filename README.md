@@ -11,13 +11,13 @@ with 20 SRAM macros, placed eight times on the chip.
 
 <img src="doc/figures/bsu_routed.png" alt="Routed layout" width="300"> <img src="doc/figures/bsu_clock_tree.png" alt="Clock tree" width="300">
 
-Left, the routed layout of run r12: the six sequence-buffer strips along the
+Left, the routed layout of run r14: the six sequence-buffer strips along the
 north edge, the eight literal tables in the south-west, the six
 segment-store macros along the south edge and the keep-out in the
 north-east corner. Right, the clock nets of the same layout over the cells,
 with the `clk_core` root at the south-edge pin. The global-route
 congestion map (`doc/figures/bsu_congestion.png`, no overflow) and the VDD
-drop map at SS (`doc/figures/bsu_ir_vdd_ss.png`, worst 1.02%) are of the same
+drop map at SS (`doc/figures/bsu_ir_vdd_ss.png`, worst 1.04%) are of the same
 run. The pictures are made by the flow, `make figures`,
 `scripts/clock_picture.tcl` and `scripts/ir_map.py`.
 
@@ -32,13 +32,17 @@ the 52% utilization rule gives on that RTL is 233.712 um by 304.560 um
 ## Targets and results
 
 Bench, coverage, mutant and netlist figures come from the sign-off command
-on the RTL of `6ac95b1`. Routed and sign-off figures are from run r12, a
-clean clone of `6fb7fed`: `make signoff SIGNOFF_FLAGS=--record` built every
-stage, ran the sign-off command and our own reports, and gave SIGNOFF PASS
-(run record "Scan order, clock guides and the ECO on kept routing"). The commits after `6fb7fed` change documents, records and the
-pending list only, so the flow of this commit is r12's.
+on the RTL of `6ac95b1`. Routed and sign-off figures are from run r14, a
+clean clone of `6105b15`: `make signoff SIGNOFF_FLAGS=--record` built every
+stage, and its sign-off run failed the rebuilt check on the two Liberty
+models, which changed with the flow, and was stopped. With r14's models
+committed (`d9c027c`) the same command in the same clone, now at that
+commit, redid only the sign-off run and our own reports and gave SIGNOFF
+PASS (run record "Tree cell spacing"). The commits after `d9c027c`
+change documents, records and the pending list only, so the flow of this
+commit is r14's.
 
-| Target | Limit | Measured (r12) | Status |
+| Target | Limit | Measured (r14) | Status |
 |---|---|---|---|
 | Intake sequences per cycle | at least 1.0 | 1.0 | met |
 | Intake literal bytes per cycle | at least 4.0 | 4.0 | met |
@@ -47,24 +51,24 @@ pending list only, so the flow of this commit is r12's.
 | Line and branch coverage (in CI) | 90% each | 100%, 99.8% | met |
 | Mutants caught | 85% of 30, 70% of 20 in control | 90%, 80% | met |
 | Gate-level bench, equivalence, RTL match, crossings, structure | pass | pass | met |
-| Utilization at the floorplan | 52% | 51.8% (55.3% routed) | met |
+| Utilization at the floorplan | 52% | 51.8% (55.4% routed) | met |
 | Outline | 1.3 : 1, at most 71,179.4 um2 | 233.712 x 304.560 um, 71,179.3 um2 | met |
-| Placed cells | about 50,000 in the plan | 77,798 | estimate corrected in the specification, section Size |
-| SLVT share | at most 32% of cells | 1.86% | met |
+| Placed cells | about 50,000 in the plan | 77,988 | estimate corrected in the specification, section Size |
+| SLVT share | at most 32% of cells | 1.79% | met |
 | Global-route overflow | 0 | 0 | met |
-| Setup at SS, func and shift | 0 ps | +28.5 ps, +321.6 ps | met |
-| Hold at every corner, func and shift | 0 ps, and 10 ps for flat timing at the top | +47.5 ps at SS, +13.6 ps at FF | met |
-| Port skew | 5% of the period | 18.6 ps | met |
-| Clock insertion delay at SS | at most 350 ps | 257.5 to 305.3 ps (our clock report) | met |
-| Clock skew at SS | at most 80 ps | 47.8 ps (our clock report) | met |
+| Setup at SS, func and shift | 0 ps | +26.7 ps, +324.3 ps | met |
+| Hold at every corner, func and shift | 0 ps, and 10 ps for flat timing at the top | +46.7 ps at SS, +17.2 ps at FF | met |
+| Port skew | 5% of the period | 18.3 ps | met |
+| Clock insertion delay at SS | at most 350 ps | 255.5 to 304.8 ps (our clock report) | met |
+| Clock skew at SS | at most 80 ps | 49.3 ps (our clock report) | met |
 | Routing | no router marker, no open or short | 0 | met |
 | LVS (shapes and pins against the GDS) | pass | pass | met |
-| DRC deck | no marker | 0 judged in 149 sampled windows (62,773 markers in 17 rules that stock blocks break too) | met |
+| DRC deck | no marker | 0 judged in 149 sampled windows (63,158 markers in 17 rules that stock blocks break too) | met |
 | Electrical (slew, capacitance) | Liberty limits | no pin over | met |
-| Static IR drop at SS | 2% per rail | VDD 1.02%, VSS 1.06% | met |
-| Rules: block wires on reserved M7 tracks | 0 | 0 of 10,606 M7 shapes | met |
+| Static IR drop at SS | 2% per rail | VDD 1.04%, VSS 1.03% | met |
+| Rules: block wires on reserved M7 tracks | 0 | 0 of 10,681 M7 shapes | met |
 | Rules: padding on listed instances | every one | every one of 14,202 | met |
-| Rules: clock wiring above the leaf level off M5 and M6 | 0 | 34 trunk pieces (53.8 um), 4 leaf pieces above M4 (5.5 um) | open after three attempts |
+| Rules: clock wiring above the leaf level off M5 and M6 | 0 | 8 trunk pieces (13.4 um), no leaf piece above M4 | open after four attempts |
 | Hand-off views rebuilt equal | equal | abstract, pin order and both models equal | met |
 | Power on the workload | reported | 154.2 mW at 0.909 ns | reported |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS: 30 passed | met; the rules report is not clean |
@@ -75,9 +79,9 @@ The whole block is written at full size (RTL, testbench, reference model,
 constraints and the flow) and has gone from a clean checkout through
 synthesis, placement, the clock tree, routing, the timing ECO stage, GDS,
 the hand-off views and the whole sign-off run in both modes (runs r3, r4,
-r7 and r12). The RTL, the testbench with coverage and mutants, the
+r7, r12 and r14). The RTL, the testbench with coverage and mutants, the
 constraints and the flow through placement are in CI. The sign-off
-command passes the block (SIGNOFF PASS on r12), but the block is not done:
+command passes the block (SIGNOFF PASS on r14), but the block is not done:
 the rules report still fails on the clock layers.
 
 What is closed:
@@ -88,22 +92,22 @@ What is closed:
   and decision figures; coverage and mutants pass their bars, and coverage
   runs in CI. Seven mutants survive; `doc/verification.rst` gives the
   reason for each.
-- On the routed block of r12 the sign-off command passed every check:
+- On the routed block of r14 the sign-off command passed every check:
   setup and hold in both modes at SS, TT and FF, slew and capacitance,
   routing, LVS, the DRC deck, the grid and the static drop, the gate-level
   bench, equivalence, the RTL match, crossings, structure, clocks,
   constraints, power, goals, the rebuilt views and the planted faults of
-  our own checks. Hold at FF is +13.6 ps, above the 10 ps that flat timing
+  our own checks. Hold at FF is +17.2 ps, above the 10 ps that flat timing
   at the top needs.
 - `clk_core` has a tree of our own (`flow/clock_tree.tcl`, specification
   section Clock tree), which meets the insertion and skew targets with 45 ps
-  and 32 ps to spare.
+  and 31 ps to spare.
 - Once the tree is built, the scan chains are reordered along it, which
   took the worst hold paths at FF off the scan links; global route repairs
-  to 20 ps of setup and 25 ps of hold, and the routed block of r12 needed
-  no ECO.
+  to 20 ps of setup and 25 ps of hold and buffers every net longer than
+  100 um, and the routed block of r14 needed no ECO.
 - Clock-gate clones take their test enable from buffers of their own, and
-  no pin is over its slew limit.
+  no pin is over its slew limit (worst 306.0 ps at FF against 320 ps).
 - The grid was sized from the sign-off command's figures and its stacks
   redrawn (run record "Power grid for the literal tables").
 - The abstract leaves every reserved M7 track and the keep-out open, and
@@ -112,34 +116,39 @@ What is closed:
   abstract check, the clock report, utilization, SLVT share, padding and
   the reserved M7 tracks pass.
 
-What is open (each is listed in `signoff/pending` with its figure):
-- Clock wiring above the leaf level leaves M5 and M6 in 34 pieces (53.8
-  um), and 4 leaf pieces (5.5 um) lie above M4. Three attempts missed zero:
-  the tree builder's tree with the clock layer range at global route (r4,
-  2,838 pieces), our own tree (r7, 108 on today's count), and guides edited
-  before the detailed route (`flow/clock_guides.tcl`, r11 and r12). What is
-  left are jogs of 1 to 4 um from tree-cell pins to the first free M5 track,
-  most beside a strap row or column, and joins between the clock pins of
-  gates in adjacent rows. With the M5 and M6 straps taken out of a copy,
-  the same guides leave 12 pieces (run k4); moving the tree cells clear of
-  the straps took the clock nets routed alone from 32 to 25 pieces (run
-  k5, not in the flow), most of them joins between sibling cells less than
-  1 um apart. Keeping siblings apart is the next thing to try.
-- The release run (`signoff run --release` on r12's build) fails only on
+What is open (the first is listed in `signoff/pending` with its figure):
+- Clock wiring above the leaf level leaves M5 and M6 in 8 pieces (13.4
+  um) on r14; no leaf piece lies above M4. Four attempts missed zero: the
+  tree builder's tree with the clock layer range at global route (r4,
+  2,838 pieces), our own tree (r7, 108), guides edited before the detailed
+  route (`flow/clock_guides.tcl`, r12, 34 trunk and 4 leaf pieces), and
+  tree cells placed clear of the straps and 3 um from the other pins of
+  their net (`flow/tree_spacing.tcl`, r14). What is left are seven M4
+  jogs of 1.0 to 3.0 um and one M3 run of 1.7 um, five of them at a clock
+  pin of a gate; one seen closely joins a gate's clock pin to its net's M6
+  run by M4 because the M6 track over the pin carries the gate's own
+  output net. Routing the trunk and branch nets first, alone, and mending
+  each such jog before the other nets are routed is the next thing to try.
+- The ECO stage's routes are not reliable on this block: on r13 one slew
+  miss set it off, the incremental route stopped twice on pins without an
+  access point (DRT-1231) and the route of the whole block on its kept
+  guides left 17 markers, so r13 stopped. The flow keeps the ECO from being
+  needed by its margins before the route; r14 needed none.
+- The release run (`signoff run --release` on r14's build) fails only on
   the planted clock-layer fault, which can't fail a check that already
   fails, so release 1.0 is not made (see Release below).
 
 ## Release
 
-Release 1.0 is not made. The candidate is commit `6fb7fed`, built by
-run r12 in a clean clone, where `make signoff SIGNOFF_FLAGS=--record` gave
-SIGNOFF PASS (`runs/signoff.csv`). With `--release` the same build gives SIGNOFF FAIL
-on one item, the fault `clock_trunk_on_m3`, because `make
-rules-clock-layers` fails on the clean block too. The release waits for the
-clock layers. Every view is rebuilt by `make views` from a clean checkout
-(`build/bsu/views/`); the GDS of r12 is `build/bsu/6_final.gds`,
-151,616,348 bytes, SHA-256
-`12132e3d75ab777985267d98f5ba9188d2632e316b450e7ae6258a180b971106`.
+Release 1.0 is not made. The candidate is commit `d9c027c`, built by run
+r14 in a clean clone, where `make signoff SIGNOFF_FLAGS=--record` gave
+SIGNOFF PASS (`runs/signoff.csv`). `signoff run --release` on the same
+build gives SIGNOFF FAIL on one item, the fault `clock_trunk_on_m3`,
+because `make rules-clock-layers` fails on the clean block too. The release
+waits for the clock layers. Every view is rebuilt by `make views` from a
+clean checkout (`build/bsu/views/`); the GDS of r14 is
+`build/bsu/6_final.gds`, 152,063,300 bytes, SHA-256
+`802150e8301dc0d61f0dd7336e08b7a7f85b34eceda49a4dc39c52afd4a1b4ea`.
 
 ## Building
 
