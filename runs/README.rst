@@ -383,3 +383,14 @@ ideal clocks until the tree is built.
      - 77,988
      - 55.4%
      - Tree cell spacing
+   * - k8, r14's global route, clock nets routed alone, then the other nets beside them
+     - 6ac95b1
+     - second detailed route, stopped (DRT-0218)
+     -
+     -
+     -
+     -
+     - 10 clock pieces off M5 and M6 after the first pass
+     -
+     -
+     - Tree cell spacing

@@ -194,6 +194,20 @@ and failed the clock layers only. Our clock report (both modes and
 corners), design figures, abstract check, reset check and the scan flush
 through the tree-ordered chains (both modes, all eight chains) passed.
 
-Runs k6 and k7 were made with scratch scripts (the trunk-only route of k3
+Run k8
+------
+
+k8 tried the first step of a two-pass route on r14's global route: the
+trunk and branch nets routed first and alone (as in k6), then every other
+net beside them with its guides given back. The first pass left the same
+10 pieces as k6, piece for piece. The second pass stopped at once::
+
+    [ERROR DRT-0218] Guide is not connected to design for net net3908
+
+The guides that the scratch script took off and created again no longer
+join their nets' pins for the router, so a two-pass route needs another
+way to keep the other nets out of the first pass. It is not in the flow.
+
+Runs k6 to k8 were made with scratch scripts (the trunk-only route of k3
 to k5), which are not in the repository, so only their figures are kept
 here.

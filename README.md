@@ -128,7 +128,10 @@ What is open (the first is listed in `signoff/pending` with its figure):
   pin of a gate; one seen closely joins a gate's clock pin to its net's M6
   run by M4 because the M6 track over the pin carries the gate's own
   output net. Routing the trunk and branch nets first, alone, and mending
-  each such jog before the other nets are routed is the next thing to try.
+  each such jog before the other nets are routed is the next thing to try;
+  a first scratch try (run k8) routed them alone with 10 pieces, and its
+  second pass stopped because the other nets' guides, taken off and given
+  back by the script, no longer joined their pins (DRT-0218).
 - The ECO stage's routes are not reliable on this block: on r13 one slew
   miss set it off, the incremental route stopped twice on pins without an
   access point (DRT-1231) and the route of the whole block on its kept
