@@ -32,9 +32,17 @@ $(BUILD)/5_1_grt.odb: $(BUILD)/global_route.hash
 	  || { tail -20 $(LOGS)/5_1_grt.log; exit 1; }
 	@tail -1 $(LOGS)/5_1_grt.log
 
-# Detailed route
-$(BUILD)/route.hash: $(BUILD)/5_1_grt.odb FORCE
-	$(call stamp,cat $(BUILD)/global_route.hash $(BACK_TCL) flow/route.tcl flow/clock_guides.tcl)
+# Trunk and branch nets alone, then the other nets
+$(BUILD)/trunk_route.hash: $(BUILD)/5_1_grt.odb FORCE
+	$(call stamp,cat $(BUILD)/global_route.hash $(BACK_TCL) flow/route.tcl flow/clock_guides.tcl flow/trunk_route.tcl)
+
+$(BUILD)/5_2_trunk.odb: $(BUILD)/trunk_route.hash
+	ROUTE_STEP=trunk $(OPENROAD) flow/route.tcl > $(LOGS)/5_2_trunk.log 2>&1 \
+	  || { tail -20 $(LOGS)/5_2_trunk.log; exit 1; }
+	@tail -1 $(LOGS)/5_2_trunk.log
+
+$(BUILD)/route.hash: $(BUILD)/5_2_trunk.odb FORCE
+	$(call stamp,cat $(BUILD)/trunk_route.hash $(BACK_TCL) flow/route.tcl flow/clock_guides.tcl flow/trunk_route.tcl)
 
 $(BUILD)/5_2_route.odb: $(BUILD)/route.hash
 	ROUTE_STEP=detailed $(OPENROAD) flow/route.tcl > $(LOGS)/5_2_route.log 2>&1 \
@@ -44,7 +52,7 @@ $(BUILD)/5_2_route.odb: $(BUILD)/route.hash
 # Timing ECO on the extracted routing, which passes the database on
 # unchanged when setup and hold are met
 $(BUILD)/eco.hash: $(BUILD)/5_2_route.odb FORCE
-	$(call stamp,cat $(BUILD)/route.hash $(BACK_TCL) flow/eco.tcl $(SDC))
+	$(call stamp,cat $(BUILD)/route.hash $(BACK_TCL) flow/eco.tcl flow/clock_guides.tcl flow/trunk_route.tcl $(SDC))
 
 # With nothing to repair the stage copies the routed database, which keeps
 # that file's date, so the target is touched to stand newer than its hash.

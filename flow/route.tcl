@@ -6,11 +6,7 @@ set step $::env(ROUTE_STEP)
 set reports $build_dir/reports
 
 load_corners
-if {$step eq "global"} {
-  open_stage 4_cts
-} else {
-  open_stage 5_1_grt
-}
+open_stage [dict get {global 4_cts trunk 5_1_grt detailed 5_2_trunk} $step]
 set ::clock_tree_built 1
 read_constraints $flow_root/constraints/bsu_func.sdc
 
@@ -65,17 +61,56 @@ if {$step eq "global"} {
   exit
 }
 
-# Detailed route
-if {![grt::have_routes]} {
-  error "5_1_grt has no global route"
-}
+# Trunk and branch nets alone
 source $flow_root/flow/clock_guides.tcl
-set trunk_nets [clock_trunk_nets [ord::get_db_block]]
-set lifted [lift_clock_guides $trunk_nets]
-set twins [bypass_strap_guides [ord::get_db_block] $trunk_nets]
-set lowered [lower_leaf_guides [ord::get_db_block] $trunk_nets]
-puts "clock guides: $lifted runs below M5 lifted and $twins twins beside straps on [llength $trunk_nets] trunk and branch nets, $lowered leaf guides lowered to M3 and M4"
+source $flow_root/flow/trunk_route.tcl
+set block [ord::get_db_block]
+set trunk_nets [clock_trunk_nets $block]
+if {$step eq "trunk"} {
+  if {![grt::have_routes]} {
+    error "5_1_grt has no global route"
+  }
+  set lifted [lift_clock_guides $trunk_nets]
+  set twins [bypass_strap_guides $block $trunk_nets]
+  set lowered [lower_leaf_guides $block $trunk_nets]
+  puts "clock guides: $lifted runs below M5 lifted and $twins twins beside straps on [llength $trunk_nets] trunk and branch nets, $lowered leaf guides lowered to M3 and M4"
+
+  set keep [dict create]
+  foreach net $trunk_nets {
+    dict set keep [$net getName] 1
+  }
+  set aside [set_aside_nets $block $keep]
+  set obstructions [block_below_trunks $block $trunk_nets 200]
+  detailed_route -output_drc $reports/trunk_route_drc.rpt -verbose 1
+  foreach obstruction $obstructions {
+    odb::dbObstruction_destroy $obstruction
+  }
+  bring_back_nets $block $aside
+  foreach net $trunk_nets {
+    if {[$net getWire] eq "NULL"} {
+      error "trunk route: [$net getName] not routed"
+    }
+  }
+
+  # The trunk wiring is fixed from here on, so a marker left now stays
+  set fh [open $reports/trunk_route_drc.rpt]
+  set markers [regexp -all -line {^\s*violation type} [read $fh]]
+  close $fh
+  if {$markers} {
+    error "trunk route: $markers markers left"
+  }
+  save_stage 5_2_trunk
+  puts "trunk route: [llength $trunk_nets] trunk and branch nets routed, no marker"
+  exit
+}
+
+# Detailed route
+# A second detailed_route in one session stopped on DRT-0218 for nets whose
+# guides were in order (run k8), so this is a stage of its own.
+set held [hold_trunk_nets $trunk_nets]
+puts "detailed route: [llength $held] trunk and branch nets held"
 detailed_route -output_drc $reports/detailed_route_drc.rpt -verbose 1
+release_trunk_nets $held
 if {![design_is_routed]} {
   error "nets left unrouted"
 }
