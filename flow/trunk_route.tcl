@@ -143,8 +143,14 @@ proc bring_back_nets {block aside} {
 
 # Trunk wiring held during the route of the other nets: the wire is
 # detached and its shapes stand as fixed special wires, which the router
-# neither rips up nor moves
+# neither rips up nor moves. The router crashed as it wrote its access
+# points back whenever a special net had some from an earlier route (runs
+# k11 to k13), so those are removed first.
 proc hold_trunk_nets {nets} {
+  set block [ord::get_db_block]
+  foreach point [$block getAccessPoints] {
+    odb::dbAccessPoint_destroy $point
+  }
   set held {}
   set paths [odb::dbWirePathItr]
   set path [odb::dbWirePath]
