@@ -6,7 +6,7 @@ set step $::env(ROUTE_STEP)
 set reports $build_dir/reports
 
 load_corners
-open_stage [dict get {global 4_cts trunk 5_1_grt detailed 5_2_trunk} $step]
+open_stage [dict get {global 4_cts trunk 5_1_grt leaf 5_2_trunk detailed 5_2_leaf} $step]
 set ::clock_tree_built 1
 read_constraints $flow_root/constraints/bsu_func.sdc
 
@@ -61,11 +61,12 @@ if {$step eq "global"} {
   exit
 }
 
-# Trunk and branch nets alone
+# Clock nets first, trunk and branch nets, then leaf nets
 source $flow_root/flow/clock_guides.tcl
-source $flow_root/flow/trunk_route.tcl
+source $flow_root/flow/clock_route.tcl
 set block [ord::get_db_block]
 set trunk_nets [clock_trunk_nets $block]
+set leaf_nets [clock_leaf_nets $block $trunk_nets]
 if {$step eq "trunk"} {
   if {![grt::have_routes]} {
     error "5_1_grt has no global route"
@@ -86,31 +87,38 @@ if {$step eq "trunk"} {
     odb::dbObstruction_destroy $obstruction
   }
   bring_back_nets $block $aside
-  foreach net $trunk_nets {
-    if {[$net getWire] eq "NULL"} {
-      error "trunk route: [$net getName] not routed"
-    }
-  }
-
-  # The trunk wiring is fixed from here on, so a marker left now stays
-  set fh [open $reports/trunk_route_drc.rpt]
-  set markers [regexp -all -line {^\s*violation type} [read $fh]]
-  close $fh
-  if {$markers} {
-    error "trunk route: $markers markers left"
-  }
+  require_clean_route $trunk_nets $reports/trunk_route_drc.rpt "trunk route"
   save_stage 5_2_trunk
-  puts "trunk route: [llength $trunk_nets] trunk and branch nets routed, no marker"
+  exit
+}
+
+# Each route stage runs in a session of its own, since a second
+# detailed_route in one session stopped on DRT-0218 for nets whose guides
+# were in order (run k8b).
+if {$step eq "leaf"} {
+  set held [hold_nets $trunk_nets]
+  set keep [dict create]
+  foreach net $leaf_nets {
+    dict set keep [$net getName] 1
+  }
+  set aside [set_aside_nets $block $keep]
+  set obstructions [die_obstructions $block {M5 M6 M7}]
+  detailed_route -output_drc $reports/leaf_route_drc.rpt -verbose 1
+  foreach obstruction $obstructions {
+    odb::dbObstruction_destroy $obstruction
+  }
+  bring_back_nets $block $aside
+  release_nets $held
+  require_clean_route $leaf_nets $reports/leaf_route_drc.rpt "leaf route"
+  save_stage 5_2_leaf
   exit
 }
 
 # Detailed route
-# A second detailed_route in one session stopped on DRT-0218 for nets whose
-# guides were in order (run k8), so this is a stage of its own.
-set held [hold_trunk_nets $trunk_nets]
-puts "detailed route: [llength $held] trunk and branch nets held"
+set held [hold_nets [concat $trunk_nets $leaf_nets]]
+puts "detailed route: [llength $held] clock nets held"
 detailed_route -output_drc $reports/detailed_route_drc.rpt -verbose 1
-release_trunk_nets $held
+release_nets $held
 if {![design_is_routed]} {
   error "nets left unrouted"
 }

@@ -1,13 +1,15 @@
-# Trunk and branch nets routed ahead of the rest, for the clock layer rule
+# Clock nets routed ahead of the rest, for the clock layer rule
 #
 # The detailed router has no per-net layer range and leaves the guides where
 # it finds a cheaper way. With all nets routed together, run r14 kept 8
 # trunk pieces of 1 to 3 um on M3 and M4, seven of them outside any M4
-# guide. So the trunk and branch nets are routed first and alone, over
+# guide, and run r15, whose trunk nets went first, one leaf piece on M6.
+# So the clock nets are routed first, in two stages of their own with every
+# other signal net set aside. The trunk and branch nets go over
 # obstructions that fill M2 to M4 except 0.2 um around each of their pins
 # and fill M7 whole, which leaves them only via stacks at the pins. The
-# other nets are routed in a later stage around them, with the trunk wiring
-# held as special wires.
+# leaf nets then go under obstructions that fill M5 to M7. The other nets
+# are routed last around the held clock wiring.
 
 # Obstruction rectangles: the die less the holes, as horizontal bands,
 # each merged upward while its gap stays the same
@@ -74,6 +76,17 @@ proc complement_rects {block holes} {
   return $rects
 }
 
+proc die_obstructions {block layers} {
+  set die [$block getDieArea]
+  set tech [[ord::get_db] getTech]
+  set made {}
+  foreach name $layers {
+    lappend made [odb::dbObstruction_create $block [$tech findLayer $name] \
+      [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
+  }
+  return $made
+}
+
 # Obstructions for the trunk route, returned so that they can be removed
 proc block_below_trunks {block nets margin} {
   set holes {}
@@ -85,7 +98,6 @@ proc block_below_trunks {block nets margin} {
     }
   }
   set rects [complement_rects $block $holes]
-  set die [$block getDieArea]
   set tech [[ord::get_db] getTech]
   set made {}
   foreach name {M2 M3 M4} {
@@ -94,10 +106,41 @@ proc block_below_trunks {block nets margin} {
       lappend made [odb::dbObstruction_create $block $layer {*}$rect]
     }
   }
-  lappend made [odb::dbObstruction_create $block [$tech findLayer M7] \
-    [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
+  lappend made {*}[die_obstructions $block M7]
   puts "trunk route: [llength $holes] pin holes, [llength $made] obstructions"
   return $made
+}
+
+# Leaf nets: the clock nets that are not trunk or branch nets
+proc clock_leaf_nets {block trunk_nets} {
+  set trunk [dict create]
+  foreach net $trunk_nets {
+    dict set trunk [$net getName] 1
+  }
+  set leaves {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK" && ![dict exists $trunk [$net getName]]} {
+      lappend leaves $net
+    }
+  }
+  return $leaves
+}
+
+# A clock route stage ends with every one of its nets routed and no marker,
+# since its wiring is fixed from then on
+proc require_clean_route {nets report stage} {
+  foreach net $nets {
+    if {[$net getWire] eq "NULL"} {
+      error "$stage: [$net getName] not routed"
+    }
+  }
+  set fh [open $report]
+  set markers [regexp -all -line {^\s*violation type} [read $fh]]
+  close $fh
+  if {$markers} {
+    error "$stage: $markers markers left"
+  }
+  puts "$stage: [llength $nets] nets routed, no marker"
 }
 
 # Guides kept aside while a net is special. The router reads the guides of
@@ -122,7 +165,7 @@ proc put_guides {net guides} {
   }
 }
 
-# Other signal nets out of the trunk route
+# Signal nets out of the clock routes
 proc set_aside_nets {block keep} {
   set aside [dict create]
   foreach net [$block getNets] {
@@ -141,12 +184,12 @@ proc bring_back_nets {block aside} {
   }
 }
 
-# Trunk wiring held during the route of the other nets: the wire is
-# detached and its shapes stand as fixed special wires, which the router
-# neither rips up nor moves. The router crashed as it wrote its access
-# points back whenever a special net had some from an earlier route (runs
-# k11 to k13), so those are removed first.
-proc hold_trunk_nets {nets} {
+# Clock wiring held during a later route: the wire is detached and its
+# shapes stand as fixed special wires, which the router neither rips up nor
+# moves. The router crashed as it wrote its access points back whenever a
+# special net had some from an earlier route (runs k11 to k13), so those
+# are removed first.
+proc hold_nets {nets} {
   set block [ord::get_db_block]
   foreach point [$block getAccessPoints] {
     odb::dbAccessPoint_destroy $point
@@ -183,7 +226,7 @@ proc hold_trunk_nets {nets} {
   return $held
 }
 
-proc release_trunk_nets {held} {
+proc release_nets {held} {
   foreach entry $held {
     lassign $entry net wire swire guides
     odb::dbSWire_destroy $swire
