@@ -28,19 +28,19 @@ $(BUILD)/global_route.hash: $(BUILD)/4_cts.odb FORCE
 	$(call stamp,cat $(BUILD)/cts.hash $(BACK_TCL) flow/route.tcl)
 
 $(BUILD)/5_1_grt.odb: $(BUILD)/global_route.hash
-	ROUTE_STEP=global $(OPENROAD) flow/route.tcl > $(LOGS)/5_1_grt.log 2>&1 \
+	$(OPENROAD) flow/route.tcl > $(LOGS)/5_1_grt.log 2>&1 \
 	  || { tail -20 $(LOGS)/5_1_grt.log; exit 1; }
 	@tail -1 $(LOGS)/5_1_grt.log
 
 # Clock nets alone, trunk and branch nets and then leaf nets, then the
-# other nets
-CLOCK_ROUTE_TCL := flow/route.tcl flow/clock_guides.tcl flow/clock_route.tcl
+# other nets around them
+CLOCK_ROUTE_TCL := flow/detail_route.tcl flow/clock_guides.tcl flow/clock_route.tcl
 
 $(BUILD)/trunk_route.hash: $(BUILD)/5_1_grt.odb FORCE
 	$(call stamp,cat $(BUILD)/global_route.hash $(BACK_TCL) $(CLOCK_ROUTE_TCL))
 
 $(BUILD)/5_2_trunk.odb: $(BUILD)/trunk_route.hash
-	ROUTE_STEP=trunk $(OPENROAD) flow/route.tcl > $(LOGS)/5_2_trunk.log 2>&1 \
+	ROUTE_STEP=trunk $(OPENROAD) flow/detail_route.tcl > $(LOGS)/5_2_trunk.log 2>&1 \
 	  || { tail -20 $(LOGS)/5_2_trunk.log; exit 1; }
 	@tail -1 $(LOGS)/5_2_trunk.log
 
@@ -48,22 +48,31 @@ $(BUILD)/leaf_route.hash: $(BUILD)/5_2_trunk.odb FORCE
 	$(call stamp,cat $(BUILD)/trunk_route.hash $(BACK_TCL) $(CLOCK_ROUTE_TCL))
 
 $(BUILD)/5_2_leaf.odb: $(BUILD)/leaf_route.hash
-	ROUTE_STEP=leaf $(OPENROAD) flow/route.tcl > $(LOGS)/5_2_leaf.log 2>&1 \
+	ROUTE_STEP=leaf $(OPENROAD) flow/detail_route.tcl > $(LOGS)/5_2_leaf.log 2>&1 \
 	  || { tail -20 $(LOGS)/5_2_leaf.log; exit 1; }
 	@tail -1 $(LOGS)/5_2_leaf.log
 
-$(BUILD)/route.hash: $(BUILD)/5_2_leaf.odb FORCE
+$(BUILD)/signal_route.hash: $(BUILD)/5_2_leaf.odb FORCE
 	$(call stamp,cat $(BUILD)/leaf_route.hash $(BACK_TCL) $(CLOCK_ROUTE_TCL))
 
+$(BUILD)/5_2_signal.odb: $(BUILD)/signal_route.hash
+	ROUTE_STEP=signal $(OPENROAD) flow/detail_route.tcl > $(LOGS)/5_2_signal.log 2>&1 \
+	  || { tail -20 $(LOGS)/5_2_signal.log; exit 1; }
+	@tail -1 $(LOGS)/5_2_signal.log
+
+# Repair of the whole block, every net an ordinary route again
+$(BUILD)/route.hash: $(BUILD)/5_2_signal.odb FORCE
+	$(call stamp,cat $(BUILD)/signal_route.hash $(BACK_TCL) $(CLOCK_ROUTE_TCL))
+
 $(BUILD)/5_2_route.odb: $(BUILD)/route.hash
-	ROUTE_STEP=detailed $(OPENROAD) flow/route.tcl > $(LOGS)/5_2_route.log 2>&1 \
+	ROUTE_STEP=repair $(OPENROAD) flow/detail_route.tcl > $(LOGS)/5_2_route.log 2>&1 \
 	  || { tail -20 $(LOGS)/5_2_route.log; exit 1; }
 	@tail -1 $(LOGS)/5_2_route.log
 
 # Timing ECO on the extracted routing, which passes the database on
 # unchanged when setup and hold are met
 $(BUILD)/eco.hash: $(BUILD)/5_2_route.odb FORCE
-	$(call stamp,cat $(BUILD)/route.hash $(BACK_TCL) flow/eco.tcl flow/clock_guides.tcl flow/clock_route.tcl $(SDC))
+	$(call stamp,cat $(BUILD)/route.hash $(BACK_TCL) flow/eco.tcl $(SDC))
 
 # With nothing to repair the stage copies the routed database, which keeps
 # that file's date, so the target is touched to stand newer than its hash.

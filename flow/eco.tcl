@@ -218,20 +218,11 @@ proc clear_around {block pin} {
   return $cleared
 }
 
-# Clock wiring that the ECO left in place stays as it is, held as in the
-# detailed route stage.
-source $flow_root/flow/clock_guides.tcl
-source $flow_root/flow/clock_route.tcl
-set trunk_nets [clock_trunk_nets $block]
-set clock_nets [concat $trunk_nets [clock_leaf_nets $block $trunk_nets]]
-
 set drc_report $reports/eco_route_drc.rpt
 for {set attempt 1} {1} {incr attempt} {
   file delete $drc_report
-  set held [hold_nets $clock_nets]
   set failed [catch {tee -variable route_log \
     [list detailed_route -output_drc $drc_report -verbose 1]} error]
-  release_nets $held
   set markers 0
   set marked {}
   if {!$failed && [file exists $drc_report]} {

@@ -2,11 +2,10 @@ source [file dirname [info script]]/session.tcl
 source $flow_root/flow/corners.tcl
 source $flow_root/flow/report.tcl
 
-set step $::env(ROUTE_STEP)
 set reports $build_dir/reports
 
 load_corners
-open_stage [dict get {global 4_cts trunk 5_1_grt leaf 5_2_trunk detailed 5_2_leaf} $step]
+open_stage 4_cts
 set ::clock_tree_built 1
 read_constraints $flow_root/constraints/bsu_func.sdc
 
@@ -20,119 +19,40 @@ set_routing_layers -signal M2-M7 -clock M5-M6
 set_global_routing_layer_adjustment M2-M7 0.15
 set_cell_padding
 
-if {$step eq "global"} {
-  # Global route
-  # The router stops on overflow, so a saved 5_1_grt has none.
-  global_route -congestion_report_file $reports/global_route_congestion.rpt -verbose
-  save_image -width 1600 -display_option {{Heat Maps/Routing Congestion} true} \
-    -display_option {Nets/Signal false} -display_option {Nets/Clock false} \
-    -display_option {Nets/Power false} -display_option {Nets/Ground false} \
-    $reports/global_route_congestion.png
-  estimate_parasitics -global_routing
-  report_corners global_route_first
+# Global route
+# The router stops on overflow, so a saved 5_1_grt has none.
+global_route -congestion_report_file $reports/global_route_congestion.rpt -verbose
+save_image -width 1600 -display_option {{Heat Maps/Routing Congestion} true} \
+  -display_option {Nets/Signal false} -display_option {Nets/Clock false} \
+  -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  $reports/global_route_congestion.png
+estimate_parasitics -global_routing
+report_corners global_route_first
 
-  # Slew and capacitance, then setup, then hold, on the routed estimate at
-  # both corners. Run r4 ended with 48 pins over Liberty's slew limit on
-  # buffers sized at placement, so slew gets a 10% margin here. Detailed
-  # routing took 9 ps of hold at FF on run r6, 15 ps on run r7 and 10 ps on
-  # run r9, and 8 ps of setup on r7, and 10 ps of each must be left after
-  # it, so setup is repaired to 20 ps and hold to 25 ps.
-  # The scan controls are left free, as at the tree, so that shift paths
-  # get hold repair too.
-  # The estimate of a long net reads low: on run r13 a two-pin net of 150
-  # um that the global router put on M3 read 215 ps of slew here and 329.9
-  # ps extracted, over the 320 ps limit, which set off the ECO stage. So
-  # no net runs longer than 100 um unbuffered.
-  unset_case_analysis [get_ports {scan_en scan_mode}]
-  repair_design -slew_margin 10 -cap_margin 10 -max_wire_length 100
-  repair_timing -setup -setup_margin 20 -repair_tns 100 -max_passes 4000
-  report_corners global_route_setup
-  repair_timing -hold -hold_margin 25 -setup_margin 20
-  global_route -start_incremental
-  detailed_placement
-  global_route -end_incremental -congestion_report_file $reports/global_route_repair_timing.rpt
+# Slew and capacitance, then setup, then hold, on the routed estimate at
+# both corners. Run r4 ended with 48 pins over Liberty's slew limit on
+# buffers sized at placement, so slew gets a 10% margin here. Detailed
+# routing took 9 ps of hold at FF on run r6, 15 ps on run r7 and 10 ps on
+# run r9, and 8 ps of setup on r7, and 10 ps of each must be left after
+# it, so setup is repaired to 20 ps and hold to 25 ps.
+# The scan controls are left free, as at the tree, so that shift paths
+# get hold repair too.
+# The estimate of a long net reads low: on run r13 a two-pin net of 150
+# um that the global router put on M3 read 215 ps of slew here and 329.9
+# ps extracted, over the 320 ps limit, which set off the ECO stage. So
+# no net runs longer than 100 um unbuffered.
+unset_case_analysis [get_ports {scan_en scan_mode}]
+repair_design -slew_margin 10 -cap_margin 10 -max_wire_length 100
+repair_timing -setup -setup_margin 20 -repair_tns 100 -max_passes 4000
+report_corners global_route_setup
+repair_timing -hold -hold_margin 25 -setup_margin 20
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/global_route_repair_timing.rpt
 
-  check_placement -verbose
-  check_supplies
-  estimate_parasitics -global_routing
-  report_corners global_route
-  report_stage global_route
-  save_stage 5_1_grt
-  exit
-}
-
-# Clock nets first, trunk and branch nets, then leaf nets
-source $flow_root/flow/clock_guides.tcl
-source $flow_root/flow/clock_route.tcl
-set block [ord::get_db_block]
-set trunk_nets [clock_trunk_nets $block]
-set leaf_nets [clock_leaf_nets $block $trunk_nets]
-if {$step eq "trunk"} {
-  if {![grt::have_routes]} {
-    error "5_1_grt has no global route"
-  }
-  set lifted [lift_clock_guides $trunk_nets]
-  set twins [bypass_strap_guides $block $trunk_nets]
-  set lowered [lower_leaf_guides $block $trunk_nets]
-  puts "clock guides: $lifted runs below M5 lifted and $twins twins beside straps on [llength $trunk_nets] trunk and branch nets, $lowered leaf guides lowered to M3 and M4"
-
-  set keep [dict create]
-  foreach net $trunk_nets {
-    dict set keep [$net getName] 1
-  }
-  set aside [set_aside_nets $block $keep]
-  set obstructions [block_below_trunks $block $trunk_nets 200]
-  detailed_route -output_drc $reports/trunk_route_drc.rpt -verbose 1
-  foreach obstruction $obstructions {
-    odb::dbObstruction_destroy $obstruction
-  }
-  bring_back_nets $block $aside
-  require_clean_route $trunk_nets $reports/trunk_route_drc.rpt "trunk route"
-  save_stage 5_2_trunk
-  exit
-}
-
-# Each route stage runs in a session of its own, since a second
-# detailed_route in one session stopped on DRT-0218 for nets whose guides
-# were in order (run k8b).
-if {$step eq "leaf"} {
-  set held [hold_nets $trunk_nets]
-  set keep [dict create]
-  foreach net $leaf_nets {
-    dict set keep [$net getName] 1
-  }
-  set aside [set_aside_nets $block $keep]
-  set obstructions [die_obstructions $block {M5 M6 M7}]
-  detailed_route -output_drc $reports/leaf_route_drc.rpt -verbose 1
-  foreach obstruction $obstructions {
-    odb::dbObstruction_destroy $obstruction
-  }
-  bring_back_nets $block $aside
-  release_nets $held
-  require_clean_route $leaf_nets $reports/leaf_route_drc.rpt "leaf route"
-  save_stage 5_2_leaf
-  exit
-}
-
-# Detailed route
-set held [hold_nets [concat $trunk_nets $leaf_nets]]
-puts "detailed route: [llength $held] clock nets held"
-detailed_route -output_drc $reports/detailed_route_drc.rpt -verbose 1
-release_nets $held
-if {![design_is_routed]} {
-  error "nets left unrouted"
-}
-save_stage 5_2_route
-
-# The kit's LEF has no antenna rules, so there is nothing to repair, and
-# check_antennas alone took over 15 minutes on this block. It runs last,
-# on the saved database, for the record.
-set markers 0
-if {[file exists $reports/detailed_route_drc.rpt]} {
-  set fh [open $reports/detailed_route_drc.rpt]
-  set markers [regexp -all -line {^\s*violation type} [read $fh]]
-  close $fh
-}
-puts "detailed route: $markers markers left"
-report_design_area
-check_antennas -report_file $reports/detailed_route_antennas.rpt
+check_placement -verbose
+check_supplies
+estimate_parasitics -global_routing
+report_corners global_route
+report_stage global_route
+save_stage 5_1_grt
