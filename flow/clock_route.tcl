@@ -184,16 +184,21 @@ proc bring_back_nets {block aside} {
   }
 }
 
-# Clock wiring held during a later route: the wire is detached and its
-# shapes stand as fixed special wires, which the router neither rips up nor
-# moves. The router crashed as it wrote its access points back whenever a
-# special net had some from an earlier route (runs k11 to k13), so those
-# are removed first.
-proc hold_nets {nets} {
-  set block [ord::get_db_block]
+# Access points stored by an earlier route. The router crashed as it wrote
+# its own back whenever a special net had some (runs k11 to k13), and it
+# found none on a scan enable pin beside a held leaf net's stack on the
+# next route (run k18), so each route after the first starts without them.
+proc clear_access_points {block} {
   foreach point [$block getAccessPoints] {
     odb::dbAccessPoint_destroy $point
   }
+}
+
+# Clock wiring held during a later route: the wire is detached and its
+# shapes stand as fixed special wires, which the router neither rips up nor
+# moves
+proc hold_nets {nets} {
+  clear_access_points [ord::get_db_block]
   set held {}
   set paths [odb::dbWirePathItr]
   set path [odb::dbWirePath]

@@ -77,6 +77,7 @@ if {$step eq "signal"} {
 }
 
 # Repair of the whole block
+clear_access_points $block
 detailed_route -output_drc $reports/detailed_route_drc.rpt -verbose 1
 if {![design_is_routed]} {
   error "nets left unrouted"
