@@ -60,14 +60,21 @@ $(BUILD)/5_2_signal.odb: $(BUILD)/signal_route.hash
 	  || { tail -20 $(LOGS)/5_2_signal.log; exit 1; }
 	@tail -1 $(LOGS)/5_2_signal.log
 
-# Repair of the whole block, every net an ordinary route again
+# Repair of the whole block, every net an ordinary route again. An attempt
+# that ends with status 3 has taken wires off around pins without access
+# and saved 5_2_retry.odb for the next one.
 $(BUILD)/route.hash: $(BUILD)/5_2_signal.odb FORCE
-	$(call stamp,cat $(BUILD)/signal_route.hash $(BACK_TCL) $(CLOCK_ROUTE_TCL))
+	$(call stamp,cat $(BUILD)/signal_route.hash $(BACK_TCL) flow/clock_route.tcl flow/repair_route.tcl)
 
 $(BUILD)/5_2_route.odb: $(BUILD)/route.hash
-	ROUTE_STEP=repair $(OPENROAD) flow/detail_route.tcl > $(LOGS)/5_2_route.log 2>&1 \
-	  || { tail -20 $(LOGS)/5_2_route.log; exit 1; }
-	@tail -1 $(LOGS)/5_2_route.log
+	@rm -f $(BUILD)/5_2_retry.odb $(LOGS)/5_2_route.log
+	@for attempt in 1 2 3 4; do \
+	  $(OPENROAD) flow/repair_route.tcl >> $(LOGS)/5_2_route.log 2>&1; status=$$?; \
+	  if [ $$status -eq 0 ]; then tail -1 $(LOGS)/5_2_route.log; exit 0; fi; \
+	  if [ $$status -ne 3 ]; then tail -20 $(LOGS)/5_2_route.log; exit 1; fi; \
+	  grep '^repair route:' $(LOGS)/5_2_route.log | tail -1; \
+	done; \
+	echo "repair route: still no access point after four attempts"; exit 1
 
 # Timing ECO on the extracted routing, which passes the database on
 # unchanged when setup and hold are met

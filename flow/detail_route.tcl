@@ -2,7 +2,7 @@ source [file dirname [info script]]/session.tcl
 
 set step $::env(ROUTE_STEP)
 set reports $build_dir/reports
-open_stage [dict get {trunk 5_1_grt leaf 5_2_trunk signal 5_2_leaf repair 5_2_signal} $step]
+open_stage [dict get {trunk 5_1_grt leaf 5_2_trunk signal 5_2_leaf} $step]
 
 # Clock nets first, trunk and branch nets, then leaf nets
 source $flow_root/flow/clock_guides.tcl
@@ -61,38 +61,13 @@ if {$step eq "leaf"} {
 # The router doesn't check every rule against special wires: run r15's
 # route of this kind ended with no marker, and the sign-off route check
 # found 113 corner, end-of-line and keep-out misses between signal and
-# clock wires. A last route with every net ordinary repairs those, which
-# on r15 (run k15) rerouted around 42 markers and put no clock piece off
-# its layers.
-if {$step eq "signal"} {
-  set held [hold_nets [concat $trunk_nets $leaf_nets]]
-  puts "signal route: [llength $held] clock nets held"
-  # Markers against the held wiring can't be cleared here, and the router
-  # would spend its remaining iterations on them (run k16 kept 42 from the
-  # seventh on), so it stops after the eighth and leaves them to the repair.
-  detailed_route -output_drc $reports/signal_route_drc.rpt -verbose 1 -droute_end_iter 8
-  release_nets $held
-  save_stage 5_2_signal
-  exit
-}
-
-# Repair of the whole block
-clear_access_points $block
-detailed_route -output_drc $reports/detailed_route_drc.rpt -verbose 1
-if {![design_is_routed]} {
-  error "nets left unrouted"
-}
-save_stage 5_2_route
-
-# The kit's LEF has no antenna rules, so there is nothing to repair, and
-# check_antennas alone took over 15 minutes on this block. It runs last,
-# on the saved database, for the record.
-set markers 0
-if {[file exists $reports/detailed_route_drc.rpt]} {
-  set fh [open $reports/detailed_route_drc.rpt]
-  set markers [regexp -all -line {^\s*violation type} [read $fh]]
-  close $fh
-}
-puts "detailed route: $markers markers left"
-report_design_area
-check_antennas -report_file $reports/detailed_route_antennas.rpt
+# clock wires. The repair route of flow/repair_route.tcl follows, with
+# every net ordinary.
+set held [hold_nets [concat $trunk_nets $leaf_nets]]
+puts "signal route: [llength $held] clock nets held"
+# Markers against the held wiring can't be cleared here, and the router
+# would spend its remaining iterations on them (run k16 kept 42 from the
+# seventh on), so it stops after the eighth and leaves them to the repair.
+detailed_route -output_drc $reports/signal_route_drc.rpt -verbose 1 -droute_end_iter 8
+release_nets $held
+save_stage 5_2_signal
