@@ -205,11 +205,18 @@ to H3. The last column names the test or run that covers each case.
        trunk or branch net clear of the straps and 3 um from the other pins
        of its net, and holds it there (``flow/tree_spacing.tcl``): 10
        pieces routed alone (run k6), and 8 (13.4 um) with no leaf piece on
-       the full route of r14. What is left are M4 jogs of 1 to 3 um and
-       one M3 run, most at a clock pin of a gate. Open.
-     - run records "Scan order, clock guides and the ECO on kept routing"
-       and "Tree cell spacing"; ``make rules`` on the routed block (clock
-       layers)
+       the full route of r14. The router has no layer range for a net and
+       leaves its guides where that is cheaper, so the clock nets are now
+       routed first, the trunk and branch nets with M2 to M4 filled except
+       at their pins and M7 filled, the leaf nets with M5 to M7 filled,
+       then the signal nets around the held clock wiring, and a last route
+       with every net ordinary repairs what the router doesn't check
+       against special wires (``flow/detail_route.tcl``,
+       ``flow/clock_route.tcl``, ``flow/repair_route.tcl``). r17 has no
+       clock piece off its layers. Closed.
+     - run records "Scan order, clock guides and the ECO on kept routing",
+       "Tree cell spacing" and "Clock nets routed first"; ``make rules`` on
+       the routed block (clock layers)
    * - C3
      - The ECO stage takes every signal wire off and routes again, so each
        pass moves setup at SS by up to 19 ps and hold at FF by up to 12 ps.
@@ -222,9 +229,15 @@ to H3. The last column names the test or run that covers each case.
        and r14 it was not. On r13 it was (one pin over its slew limit, see
        C8), and its routes failed: DRT-1231 twice on untouched scan pins,
        then 17 markers that a route of the whole block on its kept guides
-       left too. An ECO that reroutes on this block is not reliable. Open.
+       left too. An ECO that reroutes on this block is not reliable. Run
+       k8b later showed that a second ``detailed_route`` in one session can
+       stop on DRT-0218 for nets whose guides are in order, and the stage
+       routes again in the same session after a failed attempt. The route
+       stages now run each in a session of their own; the ECO stage does
+       not yet. Open.
      - run records "Timing ECO without a full reroute", "Scan order,
-       clock guides and the ECO on kept routing" and "Tree cell spacing"
+       clock guides and the ECO on kept routing", "Tree cell spacing" and
+       "Clock nets routed first"
    * - C4
      - A block placed eight times and timed flat at the top reads hold 4 to
        6 ps worse inside the block than alone, and r4 left 4.7 ps of setup

@@ -6,7 +6,7 @@ times on the chip. These notes give what the top level needs to place,
 route, power, clock and time it. The ports and their behaviour are in the
 interface specification, and the reasoning behind the floorplan is in the
 specification, section Floorplan. Each figure names the run that made it.
-The figures come from run r14, the last sign-off run, unless another run is
+The figures come from run r17, the last sign-off run, unless another run is
 named; the pins and chain lengths were the same on runs r4, r7 and r12.
 
 Outline and keep-out
@@ -96,8 +96,8 @@ The west and east pins are on M4 and the south pins on M5, 24 nm wide and
 0.24 um deep, each on a track. The north edge has no pins. The pin order
 (``views/bsu_pins.csv``) gives every pin with its edge, layer, position and
 direction, the west and east edges from south to north and the south edge
-from west to east. Positions below are pin centres of runs r4, r7, r12 and
-r14, which are equal.
+from west to east. Positions below are pin centres of runs r4, r7, r12, r14
+and r17, which are equal.
 
 .. list-table::
    :header-rows: 1
@@ -134,10 +134,10 @@ straps of 1.6 um, one of each net every 5.4 um, lie below them and are
 obstructions in the abstract, so the chip reaches the block only through the
 M9 pins.
 
-On the sign-off workload the block draws 154.2 mW at 0.63 V (run r14), so
+On the sign-off workload the block draws 154.2 mW at 0.63 V (run r17), so
 each rail carries about 245 mA. The block's own static drop at SS is 1.04%
-(6.55 mV) on VDD and 1.03% (6.51 mV) on VSS, worst at the clock buffer of a
-literal table, with ideal supplies at the M9 pins (run r14). The limit of 2%
+(6.55 mV) on VDD and 1.03% (6.52 mV) on VSS, worst at the clock buffer of a
+literal table, with ideal supplies at the M9 pins (run r17). The limit of 2%
 of 0.63 V (12.6 mV) is shared with the top level, since the drops of the two
 levels add, so the top has about 6 mV left on each rail.
 
@@ -170,23 +170,23 @@ models give as ``min_clock_tree_path`` and ``max_clock_tree_path``.
      - Skew at SS (ps)
      - Skew at FF (ps)
    * - ``clk_core``
-     - 255.5 to 304.8
-     - 171.9 to 206.9
-     - 49.3
-     - 35.0
+     - 255.3 to 304.3
+     - 172.1 to 206.4
+     - 49.0
+     - 34.3
    * - ``clk_cfg``
-     - 68.1 to 73.2
-     - 42.1 to 47.3
-     - 5.1
-     - 5.2
+     - 68.1 to 72.5
+     - 42.2 to 46.6
+     - 4.4
+     - 4.4
 
 These are the arrivals at every register and macro clock pin in mode func
-(``scripts/clock_report.tcl``, run r14), including about 22 ps at SS from the
+(``scripts/clock_report.tcl``, run r17), including about 22 ps at SS from the
 constraints' driving cell to the root buffer. The sign-off command read a
-mean arrival of 261.4 ps for ``clk_core`` at the port registers at SS, and
-a port skew of 18.3 ps. The models are written without the port's driving
-cell, and give ``clk_core`` a clock tree path of 210.7 to 281.8 ps in the SS
-model and 148.8 to 198.8 ps in the FF model (run r14, rise and fall).
+mean arrival of 261.0 ps for ``clk_core`` at the port registers at SS, and
+a port skew of 18.9 ps. The models are written without the port's driving
+cell, and give ``clk_core`` a clock tree path of 210.5 to 281.4 ps in the SS
+model and 149.0 to 198.6 ps in the FF model (run r17, rise and fall).
 
 Timing at the ports
 -------------------
@@ -249,7 +249,7 @@ length returns the pattern inverted.
 
    * - Chain
      - Clock
-     - Flops (runs r4, r7, r12 and r14)
+     - Flops (runs r4, r7, r12, r14 and r17)
    * - 0 to 5
      - ``clk_core``
      - 1,720 each
@@ -338,7 +338,7 @@ sign-off run compares them with the ones it has just built.
      - no
 
 The committed abstract and pin order come from run r11's final database and
-the Liberty models from run r14's, and r14 rebuilt all four equal from a
+the Liberty models from run k20's, and r17 rebuilt all four equal from a
 clean checkout. The Liberty models
 list VDD and VSS as plain input pins. ``make abstract-check`` tests the
 abstract and the pin order, and ``make views-commit`` copies the views of a
@@ -347,15 +347,12 @@ new run into ``views/``.
 Open items
 ----------
 
-The sign-off command passes the block (run r14), but the rules report
-is not clean, so the block is not done. This item stays open, listed in
-``signoff/pending`` with its figure.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Item
-     - Figure
-   * - Clock wiring off M5 and M6
-     - 8 trunk and branch pieces (13.4 um), 1.0 to 3.0 um each, most at a
-       clock pin of a gate; no leaf piece above M4
+The sign-off command passes the block and the rules report is clean (run
+r17), so no item of the block is open. Two weaknesses of the flow are
+known. The timing ECO stage retries its route in one session, where a
+second route can stop (DRT-0218), and on an earlier run its incremental
+route met pins without an access point; r17's ECO routed its one buffer
+clean at the first attempt. And the router checks no corner, end-of-line
+or keep-out rule against held special wires, so the flow's clock routes
+end with a repair route of the whole block, and the sign-off route check
+and DRC deck are the judges of the result.

@@ -581,9 +581,9 @@ ahead of the tree's latest are moved to a slower threshold flavour (SLVT to
 LVT to RVT), which keeps the footprint and the load, in up to four rounds.
 ``clk_cfg`` (118 registers) keeps the tree builder's tree.
 
-On the routed block of run r14 the clock report reads 255.5 to 304.8 ps of
-insertion and 49.3 ps of skew at SS over all 12,065 register and macro clock
-pins, and 171.9 to 206.9 ps and 35.0 ps at FF.
+On the routed block of run r17 the clock report reads 255.3 to 304.3 ps of
+insertion and 49.0 ps of skew at SS over all 12,065 register and macro clock
+pins, and 172.1 to 206.4 ps and 34.3 ps at FF.
 
 The detailed router takes the guides of the global route, which keep the
 trunk and branch nets on M5 and M6 only in part. Before the detailed route
@@ -596,6 +596,19 @@ place where those pins are 0.2 um clear of the M5 and M6 straps and 3 um
 from every other pin of the same net, and is held there
 (``flow/tree_spacing.tcl``), since the detailed router joins pins of one
 net that stand side by side on M2 or M3.
+
+The detailed router has no layer range for a net, and it leaves the guides
+wherever that is cheaper, so the guides alone can't hold the rule. The
+clock nets are therefore routed before the others, each stage in a session
+of its own (``flow/detail_route.tcl``, ``flow/clock_route.tcl``). The
+trunk and branch nets go first and alone, with M2 to M4 filled by
+obstructions except 0.2 um around each of their pins and M7 filled whole,
+so that between two pins they have only M5 and M6. The leaf nets go next,
+alone beside the held trunk wiring, with M5 to M7 filled. The signal nets
+are then routed around the clock wiring, which is held as fixed special
+wires, and a last route with every net ordinary repairs what that leaves,
+since the router checks no corner, end-of-line or keep-out rule against
+special wires.
 
 The clock wiring estimate uses M5's resistance, 19 ohm/um, where the
 platform's default is 51 ohm/um. On run r4 the estimate at the tree read 12 to 13%
@@ -694,8 +707,9 @@ Manufacturability rules
      - block shapes on reserved tracks, zero
    * - Clock above the leaf level on M5 and M6
      - layer range for non-leaf clock nets, M2 to M4 for leaf nets; tree
-       cells placed clear of the straps and apart, guides edited before
-       the detailed route (section Clock tree)
+       cells placed clear of the straps and apart, guides edited, and the
+       clock nets routed first, each kind with the other layers filled by
+       obstructions (section Clock tree)
      - clock wiring off those layers, zero
    * - One site of padding on each side of every flop and every cell with
        six or more signal pins
@@ -754,7 +768,7 @@ placed count later.
 
 The plan's estimate of about 50,000 placed cells is replaced by the measured
 size, about 78,000 cells routed at 6 lanes (73,623 on run r4, 77,798 on
-run r12 and 77,988 on run r14, with the own clock tree). Synthesis gives 65,000, and the clock
+run r12, 77,988 on run r14 and 77,989 on run r17, with the own clock tree). Synthesis gives 65,000, and the clock
 tree, the hold buffers of both corners, the tie cells (one for each constant
 input, 647) and timing repair add the rest. No
 function was cut and nothing was added to reach a size.

@@ -394,3 +394,146 @@ ideal clocks until the tree is built.
      -
      -
      - Tree cell spacing
+   * - k8b, k8's database after its first pass, every net, in a new session
+     - 6ac95b1
+     - detailed route, stopped by hand
+     -
+     -
+     -
+     -
+     - no DRT-0218 (k8's came from a second route in one session)
+     -
+     -
+     - Clock nets routed first
+   * - k9, r14's global route, trunk and branch nets alone over M2 to M4 filled except at their pins
+     - 6ac95b1
+     - detailed route of the trunk nets
+     -
+     -
+     -
+     - 0
+     - 0 (router); 1 trunk piece on M7
+     -
+     -
+     - Clock nets routed first
+   * - k10, as k9 with M7 filled
+     - 6ac95b1
+     - detailed route of the trunk nets
+     -
+     -
+     -
+     - 0
+     - 0 (router); no trunk piece
+     -
+     -
+     - Clock nets routed first
+   * - k11 to k14, other nets with the trunk wiring held as special wires
+     - 6ac95b1
+     - detailed route; k11 to k13 crashed writing access points, k14 with stored ones removed did not
+     -
+     -
+     -
+     -
+     - 0 (router)
+     -
+     -
+     - Clock nets routed first
+   * - r15, make signoff SIGNOFF_FLAGS=--record from a clean clone of 0e1778b
+     - 6ac95b1
+     - sign-off verdict (FAIL)
+     - +28.6
+     - 0
+     - +47.0 (SS), +16.5 (FF), no ECO needed
+     - 0
+     - 0 (router); sign-off route check 113 and DRC deck 27 misses against held clock wires; no trunk piece, 1 leaf piece
+     - 77,988
+     - 55.1%
+     - Clock nets routed first
+   * - k15, r15's routed database routed again with every net ordinary
+     - 6ac95b1
+     - repair route
+     -
+     -
+     -
+     -
+     - 42 markers found and cleared; no new clock piece
+     -
+     -
+     - Clock nets routed first
+   * - k16, r15's trunk route, leaf stage, signal route with all clock wiring held
+     - 6ac95b1
+     - signal route, stopped by hand
+     -
+     -
+     -
+     -
+     - leaf stage 0; signal route 42 from the seventh iteration
+     -
+     -
+     - Clock nets routed first
+   * - r16, clean clone of 485dd3e
+     - 6ac95b1
+     - global route, then stopped
+     -
+     -
+     -
+     - 0
+     -
+     -
+     -
+     - Clock nets routed first
+   * - k17, k16's leaf stage, then every other net with the clock wiring ordinary
+     - 6ac95b1
+     - detailed route
+     -
+     -
+     -
+     -
+     - 0 (router); no trunk piece, 2 leaf pieces on M5
+     -
+     -
+     - Clock nets routed first
+   * - k18, k16's leaf stage, signal route with all clock wiring held, repair route
+     - 6ac95b1
+     - repair route, stopped (DRT-1231)
+     -
+     -
+     -
+     -
+     - 38 markers after the signal route
+     -
+     -
+     - Clock nets routed first
+   * - k19, k18's repair route with stored access points removed
+     - 6ac95b1
+     - repair route, stopped (DRT-1231)
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - Clock nets routed first
+   * - k20, flow of c588d74 by hand from k18's signal route to the views
+     - 6ac95b1
+     - hand-off views
+     -
+     -
+     -
+     -
+     - 0 (router); rules report PASS; ECO added 1 buffer
+     -
+     -
+     - Clock nets routed first
+   * - r17, clean clone of 2912b6e, on at c588d74; signoff run --record at 9db593c
+     - 6ac95b1
+     - sign-off verdict (PASS)
+     - +28.9
+     - 0
+     - +47.2 (SS), +16.4 (FF); ECO added 1 buffer for a slew miss
+     - 0
+     - 0 (router); 0 judged in the DRC deck; no clock piece off its layers
+     - 77,989
+     - 55.4%
+     - Clock nets routed first

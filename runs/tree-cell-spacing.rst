@@ -204,9 +204,11 @@ net beside them with its guides given back. The first pass left the same
 
     [ERROR DRT-0218] Guide is not connected to design for net net3908
 
-The guides that the scratch script took off and created again no longer
-join their nets' pins for the router, so a two-pass route needs another
-way to keep the other nets out of the first pass. It is not in the flow.
+The guides that the scratch script took off and created again seemed no
+longer to join their nets' pins for the router. Run k8b (run record "Clock
+nets routed first") later routed the same database in a new session
+without that stop, so it came from a second ``detailed_route`` in one
+session, not from the guides.
 
 Runs k6 to k8 were made with scratch scripts (the trunk-only route of k3
 to k5), which are not in the repository, so only their figures are kept
