@@ -98,15 +98,16 @@ What is closed:
   routing, LVS, the DRC deck, the grid and the static drop, the gate-level
   bench, equivalence, the RTL match, crossings, structure, clocks,
   constraints, power, goals, the rebuilt views and the planted faults of
-  our own checks. Hold at FF is +16.4 ps,
-  above the 10 ps that flat timing at the top needs.
+  our own checks. Hold at FF is +16.4 ps, above the 10 ps that flat
+  timing at the top needs.
 - The rules report is clean on r17: no block wire on a reserved M7 track,
   no clock wiring off its layers (479 trunk and branch nets on M5 and M6
   only, 989 leaf nets on M2 to M4 only) and padding on every listed
   instance. The clock nets are routed before the others, each kind with
-  the other layers filled by obstructions (`flow/detail_route.tcl`,
-  `flow/clock_route.tcl`, specification section Clock tree), after four
-  earlier attempts had left 8 to 2,838 pieces.
+  the other layers filled by obstructions, and a repair route of the
+  whole block ends the route (`flow/detail_route.tcl`,
+  `flow/clock_route.tcl`, `flow/repair_route.tcl`, specification section
+  Clock tree). Four earlier attempts had left 8 to 2,838 pieces.
 - `clk_core` has a tree of our own (`flow/clock_tree.tcl`, specification
   section Clock tree), which meets the insertion and skew targets.
 - Once the tree is built, the scan chains are reordered along it, which
@@ -137,6 +138,9 @@ What is open, and known weaknesses:
   router, are the judges of the clock routes: the router checks no corner,
   end-of-line or keep-out rule against the held clock wiring, which the
   repair route at the end covers (run r15 failed both checks without it).
+- The route now takes four stages, 59 minutes at 8 threads on r17 (with
+  two repair attempts) against about 22 for r14's single route, and the
+  signal route peaks at 27.7 GB of memory.
 
 ## Release
 
