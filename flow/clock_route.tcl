@@ -185,9 +185,8 @@ proc bring_back_nets {block aside} {
 }
 
 # Access points stored by an earlier route. The router crashed as it wrote
-# its own back whenever a special net had some (runs k11 to k13), and it
-# found none on a scan enable pin beside a held leaf net's stack on the
-# next route (run k18), so each route after the first starts without them.
+# its own back whenever a special net had some (runs k11 to k13), so each
+# route after the first starts without them.
 proc clear_access_points {block} {
   foreach point [$block getAccessPoints] {
     odb::dbAccessPoint_destroy $point

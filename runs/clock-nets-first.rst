@@ -5,7 +5,7 @@ With the tree cells spaced for it, run r14 still missed the clock layer rule
 (specification, section Manufacturability rules) by 8 trunk and branch
 pieces of 1.0 to 3.0 um. This record is the fifth attempt: the clock nets
 are routed before every other net, each kind in a route where it can't
-leave its layers. Runs k8b to k19 were made with scratch scripts, or with
+leave its layers. Runs k8b to k20 were made with scratch scripts, or with
 the flow's own stage scripts run by hand, on the global route of r14 (the
 main build, whose ``5_1_grt.odb`` and ``5_2_route.odb`` are r14's) or on
 r15's stages, at 8 threads for the full routes and 4 or 6 for the others.

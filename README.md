@@ -40,8 +40,9 @@ inputs had changed. Its Liberty models are equal to those committed in
 `9db593c`, and in the same clone at that commit `make signoff` ran our own
 reports (all pass) and `signoff run signoff/bsu.toml --record` gave SIGNOFF
 PASS with 30 checks passed (run record "Clock nets routed first"). The
-commits after `9db593c` change the record, documents and pictures only, so
-the flow of this commit is r17's.
+commits after `9db593c` change the record, documents and pictures, and one
+comment in `flow/clock_route.tcl`, so the flow of this commit does what
+r17's did; make redoes the route stages once for that comment.
 
 | Target | Limit | Measured (r17) | Status |
 |---|---|---|---|
