@@ -347,8 +347,8 @@ new run into ``views/``.
 Open items
 ----------
 
-The sign-off command passes the block and the rules report is clean (run
-r17), so no item of the block is open. Two weaknesses of the flow are
+The sign-off command passes the block, the rules report is clean and the
+release run passes (run r17), so no item of the block is open. Two weaknesses of the flow are
 known. The timing ECO stage retries its route in one session, where a
 second route can stop (DRT-0218), and on an earlier run its incremental
 route met pins without an access point; r17's ECO routed its one buffer

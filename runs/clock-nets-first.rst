@@ -232,6 +232,14 @@ and the rules report read::
      - 77,988, 1.79%, 55.35%
      - 77,989, 1.79%, 55.35%
 
+``signoff run signoff/bsu.toml --release`` then ran on the same build,
+with the record just committed (``68f33ae``), and passed the release
+faults, among them the planted trunk wire on M3, and the record::
+
+    PASS  faults       7 of 7 items passed, 110 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS bsu: 31 passed; not applicable: frozen, antenna, levels
+
 The route stages took 394 s (trunk), 415 s (leaf), 1,697 s (signal, 27.7 GB
 peak) and 361 s and 698 s (the repair's two attempts) at 8 threads, against about
 1,300 s for r14's single detailed route.

@@ -84,7 +84,8 @@ the hand-off views and the whole sign-off run in both modes (runs r3, r4,
 r7, r12, r14 and r17). The RTL, the testbench with coverage and mutants,
 the constraints and the flow through placement are in CI. The sign-off
 command passes the block (SIGNOFF PASS on r17) and the rules report is
-clean, so the block meets its hand-back condition.
+clean, so the block meets its hand-back condition, and the release run
+passed too (see Release).
 
 What is closed:
 - The specification, the interface specification, the design review table
@@ -145,13 +146,33 @@ What is open, and known weaknesses:
 
 ## Release
 
-Release 1.0 is not made yet. The candidate is commit `68f33ae`, built by
-run r17 in a clean clone, where `signoff run signoff/bsu.toml --record`
-gave SIGNOFF PASS (`runs/signoff.csv`) and the rules report passed.
-`signoff run --release` on the same build is the last step. Every view is
-rebuilt by `make views` from a clean checkout (`build/bsu/views/`); the GDS
-of r17 is `build/bsu/6_final.gds`, 151,750,386 bytes, SHA-256
+Release 1.0 is the block of run r17, built in a clean clone and run at
+commit `68f33ae`, whose flow and views this commit keeps (a comment of
+`flow/clock_route.tcl` aside). On that build `signoff run
+signoff/bsu.toml --record` gave SIGNOFF PASS and renewed
+`runs/signoff.csv`, and `signoff run signoff/bsu.toml --release` then
+gave:
+
+    PASS  faults       7 of 7 items passed, 110 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS bsu: 31 passed; not applicable: frozen, antenna, levels
+
+The release faults include the planted trunk wire on M3, which the rules
+report now catches on an otherwise clean block. Our own reports pass: the
+rules report, the clock report in both modes at SS and FF, the design
+figures, the abstract check in the test top and in all four orientations,
+the four-state reset check and the scan flush through all eight chains.
+Nothing is open; the known weaknesses of the flow are listed above.
+
+Every view is rebuilt by `make views` from a clean checkout
+(`build/bsu/views/`). The abstract, the pin order and both Liberty models
+are committed in `views/`, and the release run found them equal to r17's.
+The GDS of r17 is `build/bsu/6_final.gds`, 151,750,386 bytes, SHA-256
 `643d129d96874bd8857dbdeb4b65ad3ec14c3bfec15e6a127d6292a5b1581aa8`.
+To rebuild the release, run `make signoff SIGNOFF_FLAGS=--record` in a
+clean checkout (the sign-off command takes `--record` and `--release` only
+in runs of their own), commit `runs/signoff.csv` if it changed, and run
+`signoff run signoff/bsu.toml --release` on the same build.
 
 ## Building
 
