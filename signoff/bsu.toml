@@ -96,9 +96,8 @@ committed = "views/bsu_ff.lib"
 built = "build/bsu/bsu_ff.lib"
 
 # Our own layout checks, each shown failing on a planted fault. The clock
-# checks run only with --release: they already fail on the open
-# clock_insertion, clock_skew and clock_layers items, so a planted fault
-# can't be told apart until those close, and the clock report is slow.
+# checks run only with --release, since the clock report and the rules
+# report take minutes each.
 [[fault]]
 name = "block_wire_on_reserved_track"
 build = "openroad -no_init -exit tests/cases/faults/reserved_track.tcl"

@@ -147,8 +147,8 @@ What is open, and known weaknesses:
 ## Release
 
 Release 1.0 is the block of run r17, built in a clean clone and run at
-commit `68f33ae`, whose flow and views this commit keeps (a comment of
-`flow/clock_route.tcl` aside). On that build `signoff run
+commit `68f33ae`, whose flow, views and configuration this commit keeps
+(a comment each in `flow/clock_route.tcl` and `signoff/bsu.toml` aside). On that build `signoff run
 signoff/bsu.toml --record` gave SIGNOFF PASS and renewed
 `runs/signoff.csv`, and `signoff run signoff/bsu.toml --release` then
 gave:
