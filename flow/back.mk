@@ -5,7 +5,7 @@ SIGNOFF_OUT := build/signoff/bsu
 # make signoff SIGNOFF_FLAGS=--record renews runs/signoff.csv
 SIGNOFF_FLAGS ?=
 
-.PHONY: cts route eco final gds views abstract-check views-commit rules-tracks rules-padding rules-clock-layers rules clock-report design-figures figures signoff
+.PHONY: cts route eco final gds views abstract-check views-commit rules-tracks rules-padding rules-clock-layers rules clock-report stream-check model-check design-figures figures signoff
 
 cts: $(BUILD)/4_cts.odb
 route: $(BUILD)/5_2_route.odb
@@ -83,15 +83,21 @@ $(BUILD)/eco.hash: $(BUILD)/5_2_route.odb FORCE
 
 # With nothing to repair the stage copies the routed database, which keeps
 # that file's date, so the target is touched to stand newer than its hash.
+# A route attempt that ends with status 3 has saved 5_3_retry.odb for the
+# next one, in a new session.
 $(BUILD)/5_3_eco.odb: $(BUILD)/eco.hash
-	$(OPENROAD) flow/eco.tcl > $(LOGS)/5_3_eco.log 2>&1 \
-	  || { tail -20 $(LOGS)/5_3_eco.log; exit 1; }
-	@touch $@
-	@tail -1 $(LOGS)/5_3_eco.log
+	@rm -f $(BUILD)/5_3_retry.odb $(BUILD)/5_3_retry.txt $(LOGS)/5_3_eco.log
+	@for attempt in 1 2 3 4; do \
+	  $(OPENROAD) flow/eco.tcl >> $(LOGS)/5_3_eco.log 2>&1; status=$$?; \
+	  if [ $$status -eq 0 ]; then touch $@; tail -1 $(LOGS)/5_3_eco.log; exit 0; fi; \
+	  if [ $$status -ne 3 ]; then tail -20 $(LOGS)/5_3_eco.log; exit 1; fi; \
+	  grep '^eco: route attempt' $(LOGS)/5_3_eco.log | tail -1; \
+	done; \
+	echo "eco: detailed route still failing after four attempts"; exit 1
 
 # Fill, final database, DEF, picture and GDS
 $(BUILD)/final.hash: $(BUILD)/5_3_eco.odb FORCE
-	$(call stamp,cat $(BUILD)/eco.hash $(SESSION_TCL) flow/final.tcl)
+	$(call stamp,cat $(BUILD)/eco.hash $(SESSION_TCL) flow/final.tcl flow/stream.tcl scripts/gds_fixed_time.py)
 
 $(BUILD)/6_final.odb: $(BUILD)/final.hash
 	$(OPENROAD) flow/final.tcl > $(LOGS)/6_final.log 2>&1 \
@@ -103,25 +109,45 @@ $(BUILD)/6_final.gds: $(BUILD)/6_final.odb
 	@test -s $@
 
 # Hand-off views, one corner a session. The SS session also writes the
-# SPEF, netlist, abstract and pin order.
+# SPEF, netlist, abstract and pin order. Each corner's raw timing model is
+# then fitted to the block's own timing, as a model for max (setup) and one
+# for min (hold) analysis, after the hand-off constraints of both modes
+# have been written with the port budgets resolved to numbers.
 VIEWS := $(BUILD)/views
-VIEW_FILES := $(addprefix $(VIEWS)/,bsu.gds bsu.lef bsu_pins.csv bsu_ss.lib bsu_ff.lib bsu.v \
-  bsu_ss.spef bsu_ff.spef bsu_func.sdc bsu_shift.sdc bsu_rules.rpt)
+MODEL_TCL := flow/views.tcl flow/handoff.tcl flow/port_timing.tcl flow/model_wrapper.tcl flow/model_fit.py
+VIEW_FILES := $(addprefix $(VIEWS)/,bsu.gds bsu.lef bsu_pins.csv bsu_ss.lib bsu_ss_min.lib bsu_ff.lib bsu_ff_min.lib \
+  bsu.v bsu_ss.spef bsu_ff.spef bsu_func_ss.sdc bsu_func_ff.sdc bsu_shift_ss.sdc bsu_shift_ff.sdc bsu_rules.rpt)
 
 $(BUILD)/views.hash: $(BUILD)/6_final.odb FORCE
-	$(call stamp,cat $(BUILD)/final.hash $(BACK_TCL) flow/views.tcl constraints/bsu_func.sdc)
+	$(call stamp,cat $(BUILD)/final.hash $(BACK_TCL) $(MODEL_TCL) $(SDC))
+
+define view_corner
+	VIEW_CORNER=$(1) $(OPENROAD) flow/views.tcl > $(LOGS)/6_views_$(1).log 2>&1 \
+	  || { tail -20 $(LOGS)/6_views_$(1).log; exit 1; }
+	@tail -1 $(LOGS)/6_views_$(1).log
+	for mode in func shift; do \
+	  VIEW_CORNER=$(1) MODE=$$mode $(OPENROAD) flow/handoff.tcl > $(LOGS)/6_handoff_$${mode}_$(1).log 2>&1 \
+	    || { tail -20 $(LOGS)/6_handoff_$${mode}_$(1).log; exit 1; }; \
+	  grep '^handoff:' $(LOGS)/6_handoff_$${mode}_$(1).log; \
+	done
+	$(PYTHON) flow/model_fit.py $(1) $(BUILD)/model/raw_$(1).lib $(BUILD)/bsu_$(1).lib $(BUILD)/bsu_$(1)_min.lib \
+	  > $(LOGS)/6_model_fit_$(1).log 2>&1 || { tail -20 $(LOGS)/6_model_fit_$(1).log; exit 1; }
+	@tail -1 $(LOGS)/6_model_fit_$(1).log
+endef
 
 $(BUILD)/bsu_ss.lib: $(BUILD)/views.hash
-	VIEW_CORNER=ss $(OPENROAD) flow/views.tcl > $(LOGS)/6_views_ss.log 2>&1 \
-	  || { tail -20 $(LOGS)/6_views_ss.log; exit 1; }
-	@tail -1 $(LOGS)/6_views_ss.log
+	$(call view_corner,ss)
 
 $(BUILD)/bsu_ff.lib: $(BUILD)/bsu_ss.lib
-	VIEW_CORNER=ff $(OPENROAD) flow/views.tcl > $(LOGS)/6_views_ff.log 2>&1 \
-	  || { tail -20 $(LOGS)/6_views_ff.log; exit 1; }
-	@tail -1 $(LOGS)/6_views_ff.log
+	$(call view_corner,ff)
 
 $(BUILD)/bsu.lef $(BUILD)/bsu_pins.csv $(BUILD)/6_final.v $(BUILD)/6_final.spef: $(BUILD)/bsu_ss.lib
+	@test -s $@
+
+$(BUILD)/bsu_ss_min.lib $(BUILD)/bsu_func_ss.sdc $(BUILD)/bsu_shift_ss.sdc: $(BUILD)/bsu_ss.lib
+	@test -s $@
+
+$(BUILD)/bsu_ff_min.lib $(BUILD)/bsu_func_ff.sdc $(BUILD)/bsu_shift_ff.sdc: $(BUILD)/bsu_ff.lib
 	@test -s $@
 
 # GDS and SPEF are linked, not copied. ASAP7 has one extraction rule set,
@@ -132,11 +158,11 @@ $(VIEWS)/bsu.gds $(VIEWS)/bsu_ss.spef $(VIEWS)/bsu_ff.spef:
 	@mkdir -p $(@D)
 	ln -f $< $@
 
+HANDOFF_VIEWS := bsu.lef bsu_pins.csv bsu_ss.lib bsu_ss_min.lib bsu_ff.lib bsu_ff_min.lib \
+  bsu_func_ss.sdc bsu_func_ff.sdc bsu_shift_ss.sdc bsu_shift_ff.sdc
 $(VIEWS)/bsu.v: $(BUILD)/6_final.v
-$(VIEWS)/bsu.lef $(VIEWS)/bsu_pins.csv $(VIEWS)/bsu_ss.lib $(VIEWS)/bsu_ff.lib: $(VIEWS)/%: $(BUILD)/%
-$(VIEWS)/bsu_func.sdc $(VIEWS)/bsu_shift.sdc: $(VIEWS)/%: constraints/%
-$(VIEWS)/bsu.v $(VIEWS)/bsu.lef $(VIEWS)/bsu_pins.csv $(VIEWS)/bsu_ss.lib $(VIEWS)/bsu_ff.lib \
-  $(VIEWS)/bsu_func.sdc $(VIEWS)/bsu_shift.sdc:
+$(addprefix $(VIEWS)/,$(HANDOFF_VIEWS)): $(VIEWS)/%: $(BUILD)/%
+$(VIEWS)/bsu.v $(addprefix $(VIEWS)/,$(HANDOFF_VIEWS)):
 	@mkdir -p $(@D)
 	cp $< $@
 
@@ -165,8 +191,8 @@ abstract-check:
 	done
 	@test `grep -c '^abstract check: PASS' $(LOGS)/abstract_check.log` -eq 5
 
-# One part of the rules report at a time, for the planted faults, because
-# make rules also fails on the open clock-layer item
+# One part of the rules report at a time, for the planted faults, so that
+# each fault is caught by the part it breaks and by no other
 RULES_PART_rules-tracks := shapes on reserved M7 tracks
 RULES_PART_rules-padding := listed instances without padding
 RULES_PART_rules-clock-layers := trunk and branch wiring off\|leaf wiring above
@@ -179,9 +205,28 @@ rules-tracks rules-padding rules-clock-layers:
 
 # Committed views, renewed from the ones just built, which the sign-off
 # run compares with them
-views-commit: $(BUILD)/bsu.lef $(BUILD)/bsu_pins.csv $(BUILD)/bsu_ss.lib $(BUILD)/bsu_ff.lib
+views-commit: $(addprefix $(BUILD)/,$(HANDOFF_VIEWS))
 	@mkdir -p views
 	cp $^ views/
+
+# The timing models against the block's own timing at both corners, and
+# the hand-off SDC against the block's own constraints. No prerequisites,
+# so that a planted fault is checked as it lies.
+MODEL_CHECK := $(BUILD)/model_check
+model-check:
+	@mkdir -p $(MODEL_CHECK) $(LOGS)
+	@rm -f $(MODEL_CHECK)/*.tsv
+	@set -o pipefail; for corner in ss ff; do \
+	  CORNER=$$corner SDC=constraints/bsu_func.sdc TAG=own OUT_DIR=$(MODEL_CHECK) \
+	    openroad -no_init -exit scripts/model_check_block.tcl 2>&1 | grep '^model check\|rror' || exit 1; \
+	  CORNER=$$corner SDC=$(BUILD)/bsu_func_$$corner.sdc TAG=handoff OUT_DIR=$(MODEL_CHECK) \
+	    openroad -no_init -exit scripts/model_check_block.tcl 2>&1 | grep '^model check\|rror' || exit 1; \
+	  VIEW_CORNER=$$corner MODEL_LIB=$(BUILD)/bsu_$$corner.lib MODEL_MIN_LIB=$(BUILD)/bsu_$${corner}_min.lib \
+	    WRAPPER_DIR=$(MODEL_CHECK) PORTS_OUT=$(MODEL_CHECK)/model_$$corner.tsv \
+	    sta -no_init -no_splash -exit flow/model_wrapper.tcl 2>&1 | grep '^model wrapper\|rror' || exit 1; \
+	done
+	$(PYTHON) scripts/model_check.py $(MODEL_CHECK) | tee $(LOGS)/model_check.log
+	@grep -q '^model check: PASS' $(LOGS)/model_check.log
 
 # Our own checks on the final layout
 rules: $(BUILD)/6_final.odb
@@ -198,6 +243,12 @@ clock-report: $(BUILD)/bsu_ss.lib
 	done
 	@test `grep -c '^clock report: PASS' $(LOGS)/clock_report.log` -eq 4
 
+# The final DEF streamed again gives the same checksum
+stream-check: $(BUILD)/6_final.gds
+	@mkdir -p $(LOGS)
+	openroad -no_init -exit scripts/stream_check.tcl 2>&1 | tee $(LOGS)/stream_check.log | grep -v '^\[INFO'
+	@grep -q '^stream check: PASS' $(LOGS)/stream_check.log
+
 design-figures: $(BUILD)/6_final.odb
 	openroad -no_init -exit scripts/design_figures.tcl 2>&1 | tee $(LOGS)/design_figures.log | grep -v '^\[INFO'
 	@grep -q '^design figures: PASS' $(LOGS)/design_figures.log
@@ -212,7 +263,7 @@ figures: $(BUILD)/6_final.odb
 signoff: $(BUILD)/6_final.gds $(BUILD)/bsu_ff.lib
 	@failed=""; \
 	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || failed="$$failed signoff"; \
-	for target in rules clock-report design-figures abstract-check xcheck; do \
+	for target in rules clock-report design-figures abstract-check model-check xcheck stream-check; do \
 	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \
 	$(MAKE) --no-print-directory scan-sim SCAN_DB=$(BUILD)/6_final.odb SCAN_CHAINS=$(BUILD)/scan_chains_tree.txt || failed="$$failed scan-sim"; \

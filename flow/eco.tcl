@@ -13,6 +13,119 @@ source $flow_root/flow/report.tcl
 
 set reports $build_dir/reports
 set eco_script [file normalize [info script]]
+set retry $build_dir/5_3_retry.odb
+set retry_state $build_dir/5_3_retry.txt
+
+# Detailed route
+# The router may find a pin of an untouched net next to a new cell without
+# an access point (DRT-1231), or leave markers that its own repair does not
+# clear. The wires of the nets named, and of every net on the cells within
+# a micron of such a pin, then come off, and the route runs again. On run
+# e3, with 2,660 new cells, 108 markers stayed through every attempt, so
+# after three attempts every signal wire comes off and the block is routed
+# again on its guides. Each attempt runs in a session of its own, since a
+# second detailed_route in one session can stop on DRT-0218 (run k8b): an
+# attempt that fails saves 5_3_retry with its count and ends with status 3,
+# and make starts the next session, which opens that database and routes.
+proc take_off {block name} {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+    return 0
+  }
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return 0
+  }
+  odb::dbWire_destroy $wire
+  return 1
+}
+
+proc clear_around {block pin} {
+  set slash [string last / $pin]
+  set center [[$block findInst [string range $pin 0 [expr {$slash - 1}]]] getBBox]
+  set reach [$block getDbUnitsPerMicron]
+  set cleared 0
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {[$box xMax] < [$center xMin] - $reach || [$box xMin] > [$center xMax] + $reach ||
+        [$box yMax] < [$center yMin] - $reach || [$box yMin] > [$center yMax] + $reach} continue
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL"} {
+        incr cleared [take_off $block [[$iterm getNet] getName]]
+      }
+    }
+  }
+  return $cleared
+}
+
+proc route_attempt {attempt} {
+  global block reports build_dir platform_dir retry retry_state rerouted
+  set drc_report $reports/eco_route_drc.rpt
+  file delete $drc_report
+  set route_log ""
+  set failed [catch {tee -variable route_log \
+    [list detailed_route -output_drc $drc_report -verbose 1]} error]
+  set markers 0
+  set marked {}
+  if {!$failed && [file exists $drc_report]} {
+    set fh [open $drc_report]
+    set text [read $fh]
+    close $fh
+    set markers [regexp -all -line {^\s*violation type} $text]
+    foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
+      lappend marked $name
+    }
+  }
+  puts "eco: route attempt $attempt, $markers markers[expr {$failed ? ", stopped: $error" : ""}]"
+  if {$failed || $markers > 0} {
+    if {$attempt > 3} {
+      error "eco: detailed route failed on the whole block: $markers markers"
+    }
+    if {$attempt == 3} {
+      set removed 0
+      foreach net [$block getNets] {
+        incr removed [take_off $block [$net getName]]
+      }
+      puts "eco: wires of all $removed routed nets taken off"
+    } else {
+      foreach {match pin} [regexp -all -inline {Pin (\S+) does not have access point} "$route_log\n$error"] {
+        set cleared [clear_around $block $pin]
+        incr rerouted $cleared
+        puts "eco: no access at $pin, wires of $cleared nets around it taken off"
+      }
+      set cleared 0
+      foreach name [lsort -unique $marked] {
+        incr cleared [take_off $block $name]
+      }
+      incr rerouted $cleared
+      puts "eco: wires of $cleared nets at markers taken off"
+    }
+    write_db $retry
+    set fh [open $retry_state w]
+    puts $fh "[expr {$attempt + 1}] $rerouted"
+    close $fh
+    puts "eco: attempt [expr {$attempt + 1}] to run in a new session"
+    exit 3
+  }
+  file delete $retry $retry_state
+
+  if {![design_is_routed]} {
+    error "nets left unrouted after the ECO"
+  }
+  puts "eco: $rerouted nets rerouted"
+
+  save_stage 5_3_eco
+
+  # Timing on the new routing
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $build_dir/5_3_eco.spef
+  foreach scene {ss ff} {
+    read_spef -corner $scene $build_dir/5_3_eco.spef
+  }
+  report_corners eco
+  report_check_types -max_slew -max_capacitance -violators -digits 1 > $reports/eco_electrical.rpt
+  report_stage eco
+}
 
 # Extraction drops the router's patch shapes from the database in memory,
 # and the GDS then lacks them (run r3: 20 M2 shapes). The routed database is
@@ -24,6 +137,21 @@ if {[info exists ::env(ECO_EXTRACT)]} {
   write_spef $build_dir/$::env(ECO_EXTRACT).spef
   exit
 }
+
+# A later attempt at the route opens the database that the failed one saved
+if {[file exists $retry]} {
+  load_corners
+  open_stage 5_3_retry
+  set ::clock_tree_built 1
+  read_constraints $flow_root/constraints/bsu_func.sdc
+  set block [ord::get_db_block]
+  set fh [open $retry_state]
+  lassign [read $fh] attempt rerouted
+  close $fh
+  route_attempt $attempt
+  exit
+}
+
 exec env ECO_EXTRACT=5_2_route openroad -no_init -exit $eco_script >@ stdout 2>@ stderr
 
 load_corners
@@ -150,19 +278,6 @@ check_placement -verbose
 # Wires off the nets that changed
 # A net changed when a cell on it is new, resized or moved, or when its
 # pins are no longer the same.
-proc take_off {block name} {
-  set net [$block findNet $name]
-  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
-    return 0
-  }
-  set wire [$net getWire]
-  if {$wire eq "NULL"} {
-    return 0
-  }
-  odb::dbWire_destroy $wire
-  return 1
-}
-
 set changed [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -192,88 +307,4 @@ global_route -end_incremental -congestion_report_file $reports/eco_global_route.
 global_connect
 check_supplies
 
-# Detailed route
-# The router may find a pin of an untouched net next to a new cell without
-# an access point (DRT-1231), or leave markers that its own repair does not
-# clear. The wires of the nets named, and of every net on the cells within
-# a micron of such a pin, then come off, and the route runs again. On run
-# e3, with 2,660 new cells, 108 markers stayed through every attempt, so
-# after three attempts every signal wire comes off and the block is routed
-# again on its guides.
-proc clear_around {block pin} {
-  set slash [string last / $pin]
-  set center [[$block findInst [string range $pin 0 [expr {$slash - 1}]]] getBBox]
-  set reach [$block getDbUnitsPerMicron]
-  set cleared 0
-  foreach inst [$block getInsts] {
-    set box [$inst getBBox]
-    if {[$box xMax] < [$center xMin] - $reach || [$box xMin] > [$center xMax] + $reach ||
-        [$box yMax] < [$center yMin] - $reach || [$box yMin] > [$center yMax] + $reach} continue
-    foreach iterm [$inst getITerms] {
-      if {[$iterm getNet] ne "NULL"} {
-        incr cleared [take_off $block [[$iterm getNet] getName]]
-      }
-    }
-  }
-  return $cleared
-}
-
-set drc_report $reports/eco_route_drc.rpt
-for {set attempt 1} {1} {incr attempt} {
-  file delete $drc_report
-  set failed [catch {tee -variable route_log \
-    [list detailed_route -output_drc $drc_report -verbose 1]} error]
-  set markers 0
-  set marked {}
-  if {!$failed && [file exists $drc_report]} {
-    set fh [open $drc_report]
-    set text [read $fh]
-    close $fh
-    set markers [regexp -all -line {^\s*violation type} $text]
-    foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
-      lappend marked $name
-    }
-  }
-  puts "eco: route attempt $attempt, $markers markers[expr {$failed ? ", stopped: $error" : ""}]"
-  if {!$failed && $markers == 0} {
-    break
-  }
-  if {$attempt == 3} {
-    set removed 0
-    foreach net [$block getNets] {
-      incr removed [take_off $block [$net getName]]
-    }
-    puts "eco: wires of all $removed routed nets taken off"
-    continue
-  }
-  if {$attempt > 3} {
-    error "eco: detailed route failed on the whole block: $markers markers"
-  }
-  foreach {match pin} [regexp -all -inline {Pin (\S+) does not have access point} $route_log] {
-    set cleared [clear_around $block $pin]
-    incr rerouted $cleared
-    puts "eco: no access at $pin, wires of $cleared nets around it taken off"
-  }
-  set cleared 0
-  foreach name [lsort -unique $marked] {
-    incr cleared [take_off $block $name]
-  }
-  incr rerouted $cleared
-  puts "eco: wires of $cleared nets at markers taken off"
-}
-if {![design_is_routed]} {
-  error "nets left unrouted after the ECO"
-}
-puts "eco: $rerouted nets rerouted"
-
-save_stage 5_3_eco
-
-# Timing on the new routing
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/5_3_eco.spef
-foreach scene {ss ff} {
-  read_spef -corner $scene $build_dir/5_3_eco.spef
-}
-report_corners eco
-report_check_types -max_slew -max_capacitance -violators -digits 1 > $reports/eco_electrical.rpt
-report_stage eco
+route_attempt 1

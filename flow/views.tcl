@@ -24,7 +24,8 @@ read_spef $spef
 # Timing model
 # The constraints are read again without set_driving_cell, because the
 # model would count the clock port's driver into every arc. The source
-# latency is left out for the same reason.
+# latency is left out for the same reason. This raw model is then fitted
+# to the block's own timing by flow/model_fit.py.
 set model_sdc $build_dir/6_final_model.sdc
 set in [open $flow_root/constraints/bsu_func.sdc]
 set out [open $model_sdc w]
@@ -38,7 +39,8 @@ close $in
 close $out
 read_sdc $model_sdc
 set_clock_latency -source 0 [all_clocks]
-set model $build_dir/${design_top}_$corner.lib
+file mkdir $build_dir/model
+set model $build_dir/model/raw_$corner.lib
 write_timing_model -library_name ${design_top}_$corner -cell_name $design_top $model.raw
 
 set in [open $model.raw]
@@ -54,15 +56,12 @@ if {$corner ne "ss"} {
   exit 0
 }
 
-# Netlist and constraints
-# The port drivers come back with the full constraints.
-read_constraints $flow_root/constraints/bsu_func.sdc
+# Netlist
 set fillers {}
 foreach tag $vt_tags {
   lappend fillers FILLER_ASAP7_75t_$tag FILLERxp5_ASAP7_75t_$tag
 }
 write_verilog -remove_cells $fillers $build_dir/6_final.v
-write_sdc -no_timestamp $build_dir/6_final.sdc
 
 # Abstract
 # write_abstract_lef -bloat_occupied_layers covers each used layer whole,

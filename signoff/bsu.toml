@@ -77,8 +77,10 @@ to = ["u_cfg_reset_sync.stage1_n", "u_cfg_reset_sync.stage2_n"]
 modes = ["func"]
 reason = "asynchronous configuration reset, asserted at once and released through bsu_reset_sync in clk_cfg"
 
-# Hand-off views, committed from run r4's final database. The built ones
-# come from the view sessions that make signoff runs first.
+# Hand-off views, committed in views/: the abstract, the pin order, the
+# timing models for max and min analysis at SS and FF, and the hand-off SDC
+# of both modes at both corners. The built ones come from the view
+# sessions that make signoff runs first.
 [[rebuilt]]
 committed = "views/bsu.lef"
 built = "build/bsu/bsu.lef"
@@ -88,12 +90,12 @@ committed = "views/bsu_pins.csv"
 built = "build/bsu/bsu_pins.csv"
 
 [[rebuilt]]
-committed = "views/bsu_ss.lib"
-built = "build/bsu/bsu_ss.lib"
+committed = "views/bsu_*.lib"
+built = "build/bsu/bsu_*.lib"
 
 [[rebuilt]]
-committed = "views/bsu_ff.lib"
-built = "build/bsu/bsu_ff.lib"
+committed = "views/bsu_*_*.sdc"
+built = "build/bsu/bsu_*_*.sdc"
 
 # Our own layout checks, each shown failing on a planted fault. The clock
 # checks run only with --release, since the clock report and the rules
@@ -148,3 +150,10 @@ name = "bloated_abstract"
 build = "cp tests/cases/abstract/bsu_bloated.lef build/bsu/bsu.lef"
 command = "make abstract-check"
 says = "reserved M7 tracks closed"
+
+[[fault]]
+name = "optimistic_model_arc"
+build = "python3 tests/cases/faults/optimistic_arc.py"
+command = "make model-check"
+says = "more optimistic than the block"
+needs = ["build/bsu/6_final.odb", "build/bsu/6_final.spef", "build/bsu/bsu_ss.lib", "build/bsu/bsu_ss_min.lib", "build/bsu/bsu_ff.lib", "build/bsu/bsu_ff_min.lib", "build/bsu/bsu_func_ss.sdc", "build/bsu/bsu_func_ff.sdc"]
