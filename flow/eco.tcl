@@ -23,13 +23,15 @@ set retry_state $build_dir/5_3_retry.txt
 # a micron of such a pin, then come off, and the route runs again. On run
 # e3, with 2,660 new cells, 108 markers stayed through every attempt, so
 # after three attempts every signal wire comes off and the block is routed
-# again on its guides. Each attempt runs in a session of its own, since a
-# second detailed_route in one session can stop on DRT-0218 (run k8b): an
-# attempt that fails saves 5_3_retry with its count and ends with status 3,
-# and make starts the next session, which opens that database and routes.
+# again on its guides. Clock nets keep their wires throughout, since only
+# the clock route stages keep them on their layers. Each attempt runs in a
+# session of its own, since a second detailed_route in one session can
+# stop on DRT-0218 (run k8b): an attempt that fails saves 5_3_retry with
+# its count and ends with status 3, and make starts the next session,
+# which opens that database and routes.
 proc take_off {block name} {
   set net [$block findNet $name]
-  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
     return 0
   }
   set wire [$net getWire]
@@ -79,14 +81,16 @@ proc route_attempt {attempt} {
   puts "eco: route attempt $attempt, $markers markers[expr {$failed ? ", stopped: $error" : ""}]"
   if {$failed || $markers > 0} {
     if {$attempt > 3} {
-      error "eco: detailed route failed on the whole block: $markers markers"
+      file delete $retry $retry_state
+      error "eco: detailed route failed on the whole block: $markers markers[expr {$failed ? ", stopped: $error" : ""}]"
     }
     if {$attempt == 3} {
       set removed 0
       foreach net [$block getNets] {
         incr removed [take_off $block [$net getName]]
       }
-      puts "eco: wires of all $removed routed nets taken off"
+      incr rerouted $removed
+      puts "eco: wires of all $removed routed signal nets taken off"
     } else {
       foreach {match pin} [regexp -all -inline {Pin (\S+) does not have access point} "$route_log\n$error"] {
         set cleared [clear_around $block $pin]
@@ -144,6 +148,7 @@ if {[file exists $retry]} {
   open_stage 5_3_retry
   set ::clock_tree_built 1
   read_constraints $flow_root/constraints/bsu_func.sdc
+  unset_case_analysis [get_ports {scan_en scan_mode}]
   set block [ord::get_db_block]
   set fh [open $retry_state]
   lassign [read $fh] attempt rerouted
