@@ -5,7 +5,8 @@ The plan was reviewed before design work by reading it against the
 requirements. Each fault below was shown with a failing case, and the plan was
 fixed before the RTL was written. A second reading of the plan added S1 and
 S2. A reading of the first full pass (runs r3 and r4) added C1 to C8 and H1
-to H3. The last column names the test or run that covers each case.
+to H3. A reading of the hand-off views and integration notes of release 1.0,
+as chip integration would read them, added V1 to V8. The last column names the test or run that covers each case.
 
 .. list-table::
    :header-rows: 1
@@ -298,3 +299,86 @@ to H3. The last column names the test or run that covers each case.
      - run records "Timing ECO without a full reroute" and "Scan order,
        clock guides and the ECO on kept routing"; electrical check of the
        final run
+   * - V1
+     - The timing models are optimistic: run r4's SS model read up to 29 ps
+       more setup and 70 ps more hold slack than the block's own timing,
+       and the FF model was never compared. Timed in a wrapper with the
+       port budgets, the drive and load of the constraints and the 5%
+       derates on its delay arcs, 1.0's models read up to 25.8 ps more
+       setup and 31.0 ps more hold slack at SS (18.0 and 18.7 ps at FF),
+       244.2 ps more on ``rst_core_n``, and time no falling reset.
+     - high
+     - ``write_timing_model`` takes the derates out while it writes, times
+       the ports with an ideal slew, turns the resets' latency-free bound
+       into a clocked check on the rising edge only, and writes one
+       clock-to-output arc, which can't hold both the late and the early
+       arrival. The view stage fits each arc to the block's own worst slack
+       at its port edge (``flow/model_fit.py``), in a model for max and one
+       for min analysis at each corner, and gives the clock pins the
+       block's insertion.
+     - ``make model-check`` in ``make signoff`` (every port edge within
+       1 ps, none more optimistic); fault ``optimistic_model_arc``; run
+       record "Hand-off views of release 1.0.1"
+   * - V2
+     - The models list ``VDD`` and ``VSS`` as plain input pins, and carry no
+       ``max_transition`` on inputs or ``max_capacitance`` on outputs, so
+       nothing holds the top to the drive and load the block was closed
+       for.
+     - medium
+     - ``pg_pin`` supplies with a voltage map and related supplies on every
+       signal pin; each input's ``max_transition`` is the slew that the
+       constraints' BUFx4 gives at the port (the library's 320 ps does not
+       bind), each output's ``max_capacitance`` the constraints' 5 fF.
+     - the committed models; ``signoff run --only rebuilt``
+   * - V3
+     - The hand-off SDC were copies of the constraints, which source the
+       sign-off command's helper and compute the port budgets from the
+       layout when read.
+     - medium
+     - ``flow/handoff.tcl`` writes both modes' SDC at each corner from a
+       session on the final database, with the reference arrival resolved
+       to numbers and every exception and comment kept.
+     - ``make model-check`` times the block with them and with its own
+       constraints (within 0.001 ps at SS and FF); ``signoff run --only
+       rebuilt``
+   * - V4
+     - The release notes gave a GDS checksum that no rebuild can reproduce,
+       since the stream carries the time it was written.
+     - low
+     - ``scripts/gds_fixed_time.py`` sets the stream's time records to
+       2000-01-01 00:00:00.
+     - ``make stream-check`` in ``make signoff`` (a second stream of the
+       final DEF gives the same SHA-256)
+   * - V5
+     - The integration notes gave only the command's total of 154.2 mW,
+       which adds the specification's SRAM power to the macros' own
+       Liberty power.
+     - medium
+     - The notes give the split by group (``scripts/power_split.py``) and
+       the total with the specification's SRAM figures alone, as an
+       estimate.
+     - integration notes, section Power
+   * - V6
+     - The integration notes did not say what drive, input slew and load
+       the block was closed for.
+     - medium
+     - Stated beside the budgets, with the resulting slews per corner.
+     - integration notes, section Timing at the ports
+   * - V7
+     - The ECO stage retried its route in the session of the first
+       attempt, where a second route can stop on DRT-0218 (run k8b).
+     - medium
+     - Each attempt runs in a session of its own: a failed one saves
+       ``5_3_retry.odb`` with its count and ends with status 3, and make
+       starts the next, as for the repair route.
+     - a retry session routed 20 nets taken off r17's database clean; a
+       forced DRT-1231 saved the retry and ended with status 3 (run record
+       "Hand-off views of release 1.0.1")
+   * - V8
+     - The notes did not say that the block has no decap and no spare
+       cells, and that its drop was analyzed statically only.
+     - medium
+     - Listed under the integration notes' open items, with the block's
+       current and the whitespace left.
+     - integration notes, section Open items
+

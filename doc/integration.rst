@@ -6,8 +6,10 @@ times on the chip. These notes give what the top level needs to place,
 route, power, clock and time it. The ports and their behaviour are in the
 interface specification, and the reasoning behind the floorplan is in the
 specification, section Floorplan. Each figure names the run that made it.
-The figures come from run r17, the last sign-off run, unless another run is
-named; the pins and chain lengths were the same on runs r4, r7 and r12.
+The figures come from run r18, the sign-off run of release 1.0.1, unless
+another run is named. Its layout is release 1.0's (run r17): the same DEF and
+the same GDS but for the stream's time records. The pins and chain lengths
+were the same on runs r4, r7 and r12.
 
 Outline and keep-out
 --------------------
@@ -134,10 +136,42 @@ straps of 1.6 um, one of each net every 5.4 um, lie below them and are
 obstructions in the abstract, so the chip reaches the block only through the
 M9 pins.
 
-On the sign-off workload the block draws 154.2 mW at 0.63 V (run r17), so
-each rail carries about 245 mA. The block's own static drop at SS is 1.04%
+The sign-off command gives the block 154.2 mW at SS on the sign-off
+workload (run r18), by group (``scripts/power_split.py`` on the run's power
+report):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - mW
+   * - Clock tree and clock gates
+     - 5.89
+   * - Registers
+     - 5.17
+   * - Combinational logic
+     - 2.70
+   * - Logic in all
+     - 13.76
+   * - Macros, their own Liberty power: 8 ``fakeregfile_64x64`` at 6.04,
+       6 ``fakeram_256x64`` at 3.10, 6 ``fakeram7_2048x39`` at 3.09
+     - 85.46
+   * - Macros, the specification's SRAM power: 8 at 2.0, 6 at 2.5, 6 at 4.0
+     - 55.00
+   * - Total, the command's (logic, both macro figures)
+     - 154.22
+
+Leakage is 3.75 mW of this, 2.58 mW of it in the macros. The command adds
+the specification's SRAM power to the macro models' own internal power, so
+its total counts the SRAMs twice. With the specification's SRAM figures
+alone the block draws about 68.8 mW (13.76 + 55.0), or about 109 mA on each
+rail at 0.63 V. That is an estimate: the SRAM views are typical-only
+fakerams, and the specification's figures stand for the real memories.
+
+The drop analysis ran at the command's higher total, 154.2 mW (about
+245 mA on each rail). The block's own static drop at SS is then 1.04%
 (6.55 mV) on VDD and 1.03% (6.52 mV) on VSS, worst at the clock buffer of a
-literal table, with ideal supplies at the M9 pins (run r17). The limit of 2%
+literal table, with ideal supplies at the M9 pins (run r18). The limit of 2%
 of 0.63 V (12.6 mV) is shared with the top level, since the drops of the two
 levels add, so the top has about 6 mV left on each rail.
 
@@ -181,18 +215,28 @@ models give as ``min_clock_tree_path`` and ``max_clock_tree_path``.
      - 4.4
 
 These are the arrivals at every register and macro clock pin in mode func
-(``scripts/clock_report.tcl``, run r17), including about 22 ps at SS from the
+(``scripts/clock_report.tcl``, run r18), including about 22 ps at SS from the
 constraints' driving cell to the root buffer. The sign-off command read a
 mean arrival of 261.0 ps for ``clk_core`` at the port registers at SS, and
-a port skew of 18.9 ps. The models are written without the port's driving
-cell, and give ``clk_core`` a clock tree path of 210.5 to 281.4 ps in the SS
-model and 149.0 to 198.6 ps in the FF model (run r17, rise and fall).
+a port skew of 18.9 ps. The models' ``min_clock_tree_path`` and
+``max_clock_tree_path`` are the block's early and late insertion from the
+clock pin, with the 5% derates and the driving cell's slew at the pin but
+not its delay: for ``clk_core`` 221.96 to 304.26 ps at SS and 149.61 to
+206.41 ps at FF, for ``clk_cfg`` 57.39 to 72.50 ps at SS and 36.28 to
+46.61 ps at FF (rising clock; run r18).
 
 Timing at the ports
 -------------------
 
 The budgets count from the mean clock arrival at the block's port
-registers, at the specification's uncertainties.
+registers, at the specification's uncertainties. The block was closed with
+every input, the clocks included, driven by a ``BUFx4_ASAP7_75t_R`` and
+every output loaded with 5 fF, and with 5% derates on cell and net delays
+(10% on the macros). The BUFx4 gives 15.2 to 17.4 ps of slew at the data
+inputs at SS (6.8 to 8.2 ps at FF), 33.2 ps at ``ec_ready``, 27.5 ps at
+``rst_core_n`` and 46.2 ps at ``clk_core`` at SS (16.0, 13.3 and 22.2 ps at
+FF), and up to 48.7 ps at the test ports; the models give each input that slew as its ``max_transition`` and
+each output 5 fF as its ``max_capacitance``.
 
 .. list-table::
    :header-rows: 1
@@ -231,10 +275,107 @@ every output comes from one, except ``ec_ready``, which drives the output
 register enable and the queue pop directly. The entropy coder must therefore
 deliver ``ec_ready`` within its 450 ps budget in the same cycle.
 
-The SS model reads up to 29 ps more setup slack and up to 70 ps more hold
-slack than the block's own timing at these budgets (run r4, run record
-"Hand-off views from run r4"), so margins below that are judged by flat
-timing with the netlist and SPEF.
+The timing models are fitted to the block's own timing at these budgets,
+drive and load (``flow/model_fit.py``, run record "Hand-off views of release
+1.0.1"). ``make model-check`` times each corner's two models in a wrapper
+with the hand-off SDC's port constraints and the 5% derates on the models'
+delay arcs, and the block on its final database with its own constraints,
+and compares the worst slack at every port edge. On run r18 no port group
+differs by more than 0.05 ps either way, so none is more optimistic than
+the block by more than that:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - SS setup
+     - SS hold
+     - FF setup
+     - FF hold
+   * - ``mf_*`` inputs
+     - +0.00
+     - +0.00
+     - +0.00
+     - +0.00
+   * - ``mf_ready``
+     - -0.01
+     - +0.04
+     - -0.01
+     - +0.02
+   * - ``ec_ready``
+     - +0.00
+     - +0.00
+     - +0.00
+     - +0.00
+   * - ``ec_valid``, ``ec_data``
+     - -0.01
+     - +0.05
+     - -0.01
+     - +0.03
+   * - ``cfg_*`` inputs
+     - +0.00
+     - +0.00
+     - +0.00
+     - +0.00
+   * - ``cfg_ack``, ``cfg_rdata``
+     - -0.02
+     - +0.03
+     - -0.01
+     - +0.02
+   * - ``scan_in``
+     - +0.00
+     - +0.00
+     - +0.00
+     - +0.00
+   * - ``scan_out``
+     - -0.01
+     - +0.05
+     - -0.01
+     - +0.04
+   * - ``rst_core_n``, ``rst_cfg_n``
+     - +0.00
+     - no check
+     - +0.02
+     - no check
+   * - clocks: clock tree paths against the block's insertion
+     - equal
+     -
+     - equal
+     -
+
+Each figure is the model's worst slack less the block's in the group, in ps,
+so a positive figure is optimism; the check fails above 1 ps. Release 1.0's
+models read up to 25.8 ps more setup slack and 31.0 ps more hold slack at SS
+(18.0 and 18.7 ps at FF), and 244.2 ps more at ``rst_core_n``.
+
+The chip reads the two models of a corner as a pair: ``bsu_ss.lib`` for max
+(setup) analysis and ``bsu_ss_min.lib`` for min (hold) analysis, in OpenSTA
+``define_scene ss -liberty_max ... -liberty_min ...`` or ``read_liberty
+-max`` and ``read_liberty -min`` (in other tools, the min library of the
+corner). Their check arcs are equal; their clock-to-output arcs are fitted
+to the latest arrival in the max model and to the earliest in the min
+model, since one arc can't hold both: the block's early arrival at an output
+lies further below its late one than the 5% derates reach. Read alone, the
+max model is exact for setup and for hold at the inputs, and up to about
+25 ps optimistic for hold at the outputs. The check arcs carry the block's
+derates; the clock-to-output arcs take the chip's 5% cell derates like
+every cell, and are exact with them. Apply no ``-cell_check`` derate to the
+models.
+
+The fit holds at the closure drive and load. An input slew above the
+``max_transition`` or a load above 5 fF is outside the models. A slew well
+below it makes the first cell inside faster than the model assumes, which
+was not measured.
+
+The hand-off SDC (``bsu_func_ss.sdc`` and the others) are the block's own
+constraints with each port delay resolved to a number against the clock's
+edge at its port, for that corner: the budget plus the arrival at the
+reference register that the sign-off command's helper chose (late for max,
+early for min). They time the block's netlist and SPEF as its own
+constraints do (within 0.001 ps at every port edge on run r18) and need no
+helper. Their port part, without the crossing and the macros' derates, is
+what the models were fitted with, so a top that times the models against
+other budgets sees the same arcs.
 
 Test
 ----
@@ -321,7 +462,10 @@ sign-off run compares them with the ones it has just built.
      - pin order
      - ``views/bsu_pins.csv``
    * - ``bsu_ss.lib``, ``bsu_ff.lib``
-     - timing models for mode func, from constraints without port drivers
+     - timing models for mode func, for max (setup) analysis
+     - ``views/``
+   * - ``bsu_ss_min.lib``, ``bsu_ff_min.lib``
+     - timing models for mode func, for min (hold) analysis
      - ``views/``
    * - ``bsu.v``
      - final netlist without fillers
@@ -330,29 +474,46 @@ sign-off run compares them with the ones it has just built.
      - parasitics; ASAP7 has one extraction rule set, so both are one
        extraction
      - no
-   * - ``bsu_func.sdc``, ``bsu_shift.sdc``
-     - constraints of both modes
-     - no
+   * - ``bsu_func_ss.sdc``, ``bsu_func_ff.sdc``, ``bsu_shift_ss.sdc``,
+       ``bsu_shift_ff.sdc``
+     - constraints of both modes at each corner, port delays resolved to
+       numbers
+     - ``views/``
    * - ``bsu_rules.rpt``
      - rules report (reserved tracks, clock layers, padding)
      - no
 
-The committed abstract and pin order come from run r11's final database and
-the Liberty models from run k20's, and r17 rebuilt all four equal from a
-clean checkout. The Liberty models
-list VDD and VSS as plain input pins. ``make abstract-check`` tests the
-abstract and the pin order, and ``make views-commit`` copies the views of a
-new run into ``views/``.
+The committed abstract and pin order come from run r11's final database,
+and the models and hand-off SDC from run v1's (r17's layout); r18 rebuilt
+all ten equal from a clean checkout. The models give ``VDD`` and ``VSS`` as
+``pg_pin`` with a voltage map (0.63 V at SS, 0.77 V at FF) and every signal
+pin its related supplies. ``make abstract-check`` tests the abstract and the
+pin order, ``make model-check`` the models and the hand-off SDC, and ``make
+views-commit`` copies the views of a new run into ``views/``. The GDS's time
+records are fixed at 2000-01-01 00:00:00, so that a rebuild gives the same
+checksum (``make stream-check``).
 
 Open items
 ----------
 
 The sign-off command passes the block, the rules report is clean and the
-release run passes (run r17), so no item of the block is open. Two weaknesses of the flow are
-known. The timing ECO stage retries its route in one session, where a
-second route can stop (DRT-0218), and on an earlier run its incremental
-route met pins without an access point; r17's ECO routed its one buffer
-clean at the first attempt. And the router checks no corner, end-of-line
-or keep-out rule against held special wires, so the flow's clock routes
-end with a repair route of the whole block, and the sign-off route check
-and DRC deck are the judges of the result.
+release run passes (run r18), so no check of the block is open. What the
+block does not carry, for the chip team to judge:
+
+- No decap cells. The free rows hold plain fillers only, since decap placed
+  after routing can break spacing to the wires; the block's capacitance to
+  ride a current step is that of its cells, macros and grid.
+- No spare cells. A metal-only ECO at the top has nothing to connect to
+  inside the block; about 30,100 um2 (44% of the core less the keep-out) is
+  filler and whitespace around the 11,283 um2 of cells and 26,408 um2 of
+  macros, so a placement ECO has room.
+- The drop was analyzed statically only, at the command's 154.2 mW (about
+  245 mA on each rail at 0.63 V; about 109 mA with the specification's SRAM
+  figures alone). No dynamic or vectorless drop analysis was run, and no
+  current waveform of the clock edge is given.
+
+Known weaknesses of the flow: the router checks no corner, end-of-line or
+keep-out rule against held special wires, so the flow's clock routes end
+with a repair route of the whole block, and the sign-off route check and
+DRC deck are the judges of the result. The route takes four stages and
+about an hour at 8 threads, with a 27.7 GB peak.

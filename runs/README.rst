@@ -537,3 +537,26 @@ ideal clocks until the tree is built.
      - 77,989
      - 55.4%
      - Clock nets routed first
+   * - v1, flow of 4197319 on a copy of r17's build, from the ECO stage to the views
+     - 6ac95b1
+     - hand-off views and our own checks
+     - +28.9
+     - 0
+     - +47.2 (SS), +16.4 (FF); ECO added 1 buffer, as r17
+     - 0
+     - DEF equal to r17's; GDS equal to r17's but for its time records
+     - 77,989
+     - 55.4%
+     - Hand-off views of release 1.0.1
+   * - r18, clean clone of e274d0c; make signoff with --record, then signoff run --release
+     - 6ac95b1
+     - sign-off verdict (PASS)
+     - +28.9
+     - 0
+     - +47.2 (SS), +16.4 (FF); ECO added 1 buffer, as r17
+     - 0
+     - 0 (router); 0 judged in the DRC deck; no clock piece off its layers; DEF equal to r17's
+     - 77,989
+     - 55.4%
+     - Hand-off views of release 1.0.1
+

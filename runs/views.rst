@@ -151,3 +151,7 @@ Not checked
 The FF model was not compared. The views of the final sign-off run are
 not built yet: until ``make views-commit`` brings them into ``views/``, the
 rebuilt check of that run compares them with run r4's and fails.
+
+Release 1.0.1 compares both models at both corners in every sign-off run
+(``make model-check``) and fits them to the block's own timing; its run
+record "Hand-off views of release 1.0.1" gives the causes and figures.

@@ -11,7 +11,8 @@ with 20 SRAM macros, placed eight times on the chip.
 
 <img src="doc/figures/bsu_routed.png" alt="Routed layout" width="300"> <img src="doc/figures/bsu_clock_tree.png" alt="Clock tree" width="300">
 
-Left, the routed layout of run r17: the six sequence-buffer strips along the
+Left, the routed layout of run r17, which release 1.0.1 (run r18) keeps
+unchanged: the six sequence-buffer strips along the
 north edge, the eight literal tables in the south-west, the six
 segment-store macros along the south edge and the keep-out in the
 north-east corner. Right, the clock nets of the same layout over the cells,
@@ -32,19 +33,14 @@ the 52% utilization rule gives on that RTL is 233.712 um by 304.560 um
 ## Targets and results
 
 Bench, coverage, mutant and netlist figures come from the sign-off command
-on the RTL of `6ac95b1`. Routed and sign-off figures are from run r17, a
-clean clone of `2912b6e`. Its stages through the global route were built at
-that commit; the clock routes changed twice while it ran, and it went on at
-`c588d74`, where make redid only the stages from the trunk route on, whose
-inputs had changed. Its Liberty models are equal to those committed in
-`9db593c`, and in the same clone at that commit `make signoff` ran our own
-reports (all pass) and `signoff run signoff/bsu.toml --record` gave SIGNOFF
-PASS with 30 checks passed (run record "Clock nets routed first"). The
-commits after `9db593c` change the record, documents and pictures, and one
-comment in `flow/clock_route.tcl`, so the flow of this commit does what
-r17's did; make redoes the route stages once for that comment.
+on the RTL of `6ac95b1`. Routed and sign-off figures are from run r18, a
+clean clone of `e274d0c` in which `make signoff SIGNOFF_FLAGS=--record` built
+every stage and ran the sign-off command and our own checks. Its layout is
+release 1.0's (run r17): the same cells, routes and DEF, and the same GDS
+but for the stream's time records. The commits after `e274d0c` change the
+record and documents only, so make redoes nothing for them.
 
-| Target | Limit | Measured (r17) | Status |
+| Target | Limit | Measured (r18) | Status |
 |---|---|---|---|
 | Intake sequences per cycle | at least 1.0 | 1.0 | met |
 | Intake literal bytes per cycle | at least 4.0 | 4.0 | met |
@@ -71,7 +67,9 @@ r17's did; make redoes the route stages once for that comment.
 | Rules: block wires on reserved M7 tracks | 0 | 0 of 10,705 M7 shapes | met |
 | Rules: padding on listed instances | every one | every one of 14,202 | met |
 | Rules: clock wiring above the leaf level off M5 and M6 | 0 | 0 pieces on 479 trunk and branch nets, 0 above M4 on 989 leaf nets | met |
-| Hand-off views rebuilt equal | equal | abstract, pin order and both models equal | met |
+| Hand-off views rebuilt equal | equal | abstract, pin order, four timing models and four hand-off SDC equal | met |
+| Timing models against the block's own timing | none more optimistic | worst +0.05 ps at any port edge, SS and FF, setup and hold (`make model-check`, limit 1 ps) | met |
+| GDS rebuilt to the same checksum | equal | equal (`make stream-check`) | met |
 | Power on the workload | reported | 154.2 mW at 0.909 ns | reported |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS: 30 passed | met |
 
@@ -81,28 +79,39 @@ The whole block is written at full size (RTL, testbench, reference model,
 constraints and the flow) and has gone from a clean checkout through
 synthesis, placement, the clock tree, routing, the timing ECO stage, GDS,
 the hand-off views and the whole sign-off run in both modes (runs r3, r4,
-r7, r12, r14 and r17). The RTL, the testbench with coverage and mutants,
+r7, r12, r14, r17 and r18). The RTL, the testbench with coverage and mutants,
 the constraints and the flow through placement are in CI. The sign-off
-command passes the block (SIGNOFF PASS on r17) and the rules report is
+command passes the block (SIGNOFF PASS on r18) and the rules report is
 clean, so the block meets its hand-back condition, and the release run
 passed too (see Release).
 
 What is closed:
 - The specification, the interface specification, the design review table
-  (with the findings C1 to C8 and H1 to H3 of the first full pass) and the
-  integration notes are in `doc/`.
+  (with the findings C1 to C8 and H1 to H3 of the first full pass and V1
+  to V8 of the review of release 1.0's hand-off) and the integration notes
+  are in `doc/`.
+- The timing models are fitted to the block's own timing at every port
+  edge (`flow/model_fit.py`): a model for max (setup) and one for min
+  (hold) analysis at SS and FF, with `pg_pin` supplies, `max_transition`
+  on inputs and `max_capacitance` on outputs. `make model-check` finds no
+  port edge more optimistic than the block by over 0.05 ps, where
+  release 1.0's models read up to 31 ps more slack (244 ps at
+  `rst_core_n`). The hand-off SDC of both modes at both corners carry the
+  port budgets as numbers and time the block as its own constraints do.
+- The GDS's time records are fixed, so a rebuild gives the same checksum,
+  and the ECO stage runs each route attempt in a session of its own.
 - The top-level bench passes all eleven runs and meets the four throughput
   and decision figures; coverage and mutants pass their bars, and coverage
   runs in CI. Seven mutants survive; `doc/verification.rst` gives the
   reason for each.
-- On the routed block of r17 the sign-off command passed every check:
+- On the routed block of r18 the sign-off command passed every check:
   setup and hold in both modes at SS, TT and FF, slew and capacitance,
   routing, LVS, the DRC deck, the grid and the static drop, the gate-level
   bench, equivalence, the RTL match, crossings, structure, clocks,
   constraints, power, goals, the rebuilt views and the planted faults of
   our own checks. Hold at FF is +16.4 ps, above the 10 ps that flat
   timing at the top needs.
-- The rules report is clean on r17: no block wire on a reserved M7 track,
+- The rules report is clean on r18: no block wire on a reserved M7 track,
   no clock wiring off its layers (479 trunk and branch nets on M5 and M6
   only, 989 leaf nets on M2 to M4 only) and padding on every listed
   instance. The clock nets are routed before the others, each kind with
@@ -115,8 +124,8 @@ What is closed:
 - Once the tree is built, the scan chains are reordered along it, which
   took the worst hold paths at FF off the scan links; global route repairs
   to 20 ps of setup and 25 ps of hold and buffers every net longer than
-  100 um. On r17 the ECO stage added one buffer for a slew miss on the
-  extracted routing, and its route of the changed nets was clean.
+  100 um. On r17 and r18 the ECO stage added one buffer for a slew miss on
+  the extracted routing, and its route of the changed nets was clean.
 - Clock-gate clones take their test enable from buffers of their own, and
   no pin is over its slew limit.
 - The grid was sized from the sign-off command's figures and its stacks
@@ -124,55 +133,95 @@ What is closed:
 - The abstract leaves every reserved M7 track and the keep-out open, and
   `make abstract-check` shows it in all four orientations.
 - Our own reset check, the scan flush through all eight chains, the
-  abstract check, the clock report, utilization, SLVT share, padding and
-  the reserved M7 tracks pass.
+  abstract check, the model check, the stream check, the clock report,
+  utilization, SLVT share, padding and the reserved M7 tracks pass.
 
 What is open, and known weaknesses:
+- The block carries no decap and no spare cells, and its drop was analyzed
+  statically only (integration notes, section Open items).
+- The timing models are exact at the drive and load the block was closed
+  for (a BUFx4 on every input, 5 fF on every output). Outside that, a slew
+  above an input's `max_transition` or a load above 5 fF is outside the
+  models, and a much faster input slew was not measured.
 - The ECO stage's routes are not reliable on this block: on r13 one slew
   miss set it off, the incremental route stopped twice on pins without an
   access point (DRT-1231) and the route of the whole block on its kept
-  guides left 17 markers. Its retries also run in the session of the
-  first attempt, where a second route can stop on DRT-0218 (run k8b). The
-  route stages now retry in new sessions; the ECO stage does not yet. The
-  flow keeps the ECO small by its margins before the route; r14 needed
-  none, and r17 one buffer, routed clean at the first attempt.
+  guides left 17 markers. Each attempt now runs in a session of its own,
+  and the retry path was tried on forced failures (run record "Hand-off
+  views of release 1.0.1"), but no real ECO has needed it yet. The flow
+  keeps the ECO small by its margins before the route; r14 needed none,
+  and r17 and r18 one buffer, routed clean at the first attempt.
 - The route check of the sign-off command and the DRC deck, not the
   router, are the judges of the clock routes: the router checks no corner,
   end-of-line or keep-out rule against the held clock wiring, which the
   repair route at the end covers (run r15 failed both checks without it).
-- The route now takes four stages, 59 minutes at 8 threads on r17 (with
-  two repair attempts) against about 22 for r14's single route, and the
+- The route takes four stages, 59 minutes at 8 threads on r17 (with two
+  repair attempts) against about 22 for r14's single route, and the
   signal route peaks at 27.7 GB of memory.
 
 ## Release
 
-Release 1.0 is the block of run r17, built in a clean clone and run at
-commit `68f33ae`, whose flow, views and configuration this commit keeps
-(a comment each in `flow/clock_route.tcl` and `signoff/bsu.toml` aside). On that build `signoff run
-signoff/bsu.toml --record` gave SIGNOFF PASS and renewed
-`runs/signoff.csv`, and `signoff run signoff/bsu.toml --release` then
-gave:
+### Release 1.0.1
 
-    PASS  faults       7 of 7 items passed, 110 s
+Release 1.0.1 keeps release 1.0's layout and changes its hand-off, after a
+review of the views and integration notes as chip integration would read
+them (design review V1 to V8, run record "Hand-off views of release
+1.0.1"):
+- The timing models are fitted to the block's own timing at every port
+  edge, as a model for max (setup) and one for min (hold) analysis at SS
+  and FF (`bsu_ss.lib`, `bsu_ss_min.lib`, `bsu_ff.lib`, `bsu_ff_min.lib`),
+  with `pg_pin` supplies, each input's `max_transition` and each output's
+  `max_capacitance`. `make model-check` compares them with the block in
+  every `make signoff`, and the fault `optimistic_model_arc` shows it
+  failing on an arc made 5 ps optimistic.
+- The hand-off SDC of both modes at both corners (`bsu_func_ss.sdc` and the
+  others) carry the port budgets as numbers and need no helper; they are
+  committed in `views/` with the models.
+- The GDS's time records are fixed at 2000-01-01 00:00:00, so a rebuild
+  gives the same checksum (`make stream-check`).
+- The ECO stage runs each route attempt in a session of its own, and its
+  retries keep the clock nets' wires.
+- The integration notes give the power by group, the drive, slew and load
+  the block was closed for, how the hand-off SDC and the models relate, and
+  what the block does not carry (decap, spare cells, dynamic drop).
+
+Release 1.0.1 is the build of run r18, a clean clone of `e274d0c`, in which
+`make signoff SIGNOFF_FLAGS=--record` built every stage and ran the
+sign-off command and our own checks. The commits after `e274d0c` change
+documents only. `signoff run signoff/bsu.toml --release` on the same build
+then gave:
+
+    PASS  rebuilt      10 of 10 items passed, 0 s
+    PASS  faults       8 of 8 items passed, 350 s
     PASS  record       19 of 19 items passed, 0 s
     SIGNOFF PASS bsu: 31 passed; not applicable: frozen, antenna, levels
 
-The release faults include the planted trunk wire on M3, which the rules
-report now catches on an otherwise clean block. Our own reports pass: the
-rules report, the clock report in both modes at SS and FF, the design
-figures, the abstract check in the test top and in all four orientations,
-the four-state reset check and the scan flush through all eight chains.
-Nothing is open; the known weaknesses of the flow are listed above.
+The record run gave `SIGNOFF PASS bsu: 30 passed` (faults 5 of 5; record,
+frozen, antenna and levels not applicable) and left `runs/signoff.csv` as
+it was, since every figure but a simulation time equals r17's. Our own
+checks passed: the rules report, the clock report in both modes at SS and
+FF, the design figures, the abstract check, the model check, the four-state
+reset check, the stream check and the scan flush through all eight chains.
 
-Every view is rebuilt by `make views` from a clean checkout
-(`build/bsu/views/`). The abstract, the pin order and both Liberty models
-are committed in `views/`, and the release run found them equal to r17's.
-The GDS of r17 is `build/bsu/6_final.gds`, 151,750,386 bytes, SHA-256
-`643d129d96874bd8857dbdeb4b65ad3ec14c3bfec15e6a127d6292a5b1581aa8`.
-To rebuild the release, run `make signoff SIGNOFF_FLAGS=--record` in a
-clean checkout (the sign-off command takes `--record` and `--release` only
-in runs of their own), commit `runs/signoff.csv` if it changed, and run
-`signoff run signoff/bsu.toml --release` on the same build.
+The GDS is `build/bsu/6_final.gds`, 151,750,386 bytes, SHA-256
+`fe453ea132eb4e3ed9104f641f4e655ba5f032c104e7afcd2cb954f993e896c3`, the
+same as release 1.0's GDS with its time records fixed. To rebuild the
+release, run `make signoff SIGNOFF_FLAGS=--record` in a clean checkout (the
+sign-off command takes `--record` and `--release` only in runs of their
+own), commit `runs/signoff.csv` if it changed, and run `signoff run
+signoff/bsu.toml --release` on the same build. Every view is rebuilt by
+`make views` (`build/bsu/views/`); the abstract, the pin order, the four
+models and the four hand-off SDC are committed in `views/`, and every
+sign-off run compares them with its own.
+
+### Release 1.0
+
+Release 1.0 was the block of run r17, built in a clean clone and run at
+commit `68f33ae`; `signoff run --release` gave SIGNOFF PASS with 31 checks
+passed, the release faults (7 of 7) and the record (19 of 19) among them.
+Its GDS, with the time of writing in its records, had SHA-256
+`643d129d96874bd8857dbdeb4b65ad3ec14c3bfec15e6a127d6292a5b1581aa8`, which
+no rebuild can give; with the records fixed it is 1.0.1's.
 
 ## Building
 
@@ -193,9 +242,10 @@ and stops if one of these tools is missing.
 | `make signoff-early` | `signoff run --early` on the placed database |
 | `make xcheck` | four-state reset check on the synthesized netlist (Icarus) |
 | `make scan-sim` | scan shift through every chain of the placed netlist (`SCAN_DB=` another database) |
-| `make cts`, `make route`, `make eco`, `make final`, `make gds`, `make views` | the back end, from the placed database through the clock routes, the signal and repair routes and the timing ECO to GDS and the hand-off views (not in CI) |
+| `make cts`, `make route`, `make eco`, `make final`, `make gds`, `make views` | the back end, from the placed database through the clock routes, the signal and repair routes and the timing ECO to GDS and the hand-off views: abstract, pin order, netlist, SPEF, the fitted timing models and the hand-off SDC (not in CI) |
 | `make rules`, `make clock-report`, `make design-figures`, `make abstract-check` | our own reports on the routed database: reserved tracks, clock layers, padding, insertion and skew, utilization, SLVT share, cell count, and the abstract in a test top |
-| `make signoff` | the whole chain from a clean checkout, then `signoff run signoff/bsu.toml` and our own checks (about two hours, outside CI); `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
+| `make model-check`, `make stream-check` | the timing models and hand-off SDC against the block's own timing at SS and FF, and a second stream of the final DEF against the GDS's checksum |
+| `make signoff` | the whole chain from a clean checkout, then `signoff run signoff/bsu.toml` and our own checks (about two and a half hours, outside CI); `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 | `make figures` | the routed layout and congestion pictures in `doc/figures`, scaled from the flow's own |
 | `make views-commit` | copies the views just built into `views/`, which every sign-off run compares with its own |
 
