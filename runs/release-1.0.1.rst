@@ -65,10 +65,10 @@ each group, in ps:
      - +52.4
      - no check
 
-The check failed on 1,684 port edges, among them every falling reset,
-which 1.0's models don't time at all. The clock tree paths (``clk_core``
-210.5 to 265.8 ps rising at SS) fell short of the block's insertion from
-the pin (222.0 to 304.3 ps).
+The check failed on 1,684 items, port edges and clock tree paths, among
+them every falling reset, which 1.0's models don't time at all. The clock
+tree paths (``clk_core`` 210.5 to 265.8 ps rising at SS) did not cover the
+block's insertion from the pin (222.0 to 304.3 ps).
 
 Where the differences come from
 -------------------------------
@@ -83,8 +83,8 @@ causes:
   model's delay arcs but not its check arcs, so the inputs read about 5% of
   their clock latency and data delay too optimistic at each side.
 - It times the ports with an ideal slew, where the constraints drive them
-  with a BUFx4 (15 to 46 ps at SS); the clock pin's slew alone adds a few
-  ps to the block's insertion.
+  with a BUFx4 (15 to 49 ps at SS); at the clock pin that slew (46 ps)
+  slows the whole tree.
 - The resets are bounded by ``set_max_delay 909 -ignore_clock_latency``.
   The model turns that into a setup check against ``clk_core`` whose value
   subtracts the clock latency (-211.9 ps at SS), so a wrapper with the same
@@ -97,8 +97,8 @@ causes:
   optimism at SS.
 
 Two arcs between the same pins don't help: OpenSTA keeps the first of two
-timing groups with the same related pin and type (a second one with 50 ps
-less delay changed no slack, with or without ``min_delay_flag``, which it
+timing groups with the same related pin and type (a second one with
+100 ps less delay changed no slack, with or without ``min_delay_flag``, which it
 does not read). It does read a library for min and one for max analysis
 (``read_liberty -min`` and ``-max``, ``define_scene -liberty_min`` and
 ``-liberty_max``), so each corner now has two models.
@@ -160,8 +160,9 @@ With ``-reference_pin`` a max port delay counts from the reference
 register's late arrival and a min one from its early arrival, for inputs
 and outputs alike (r17 at SS: 281.29 and 241.93 ps at
 ``u_estimator.g_gearbox.held_symbol[0][14]``). A first resolution that took
-the early arrival for an output's max delay read 39 ps off at the outputs,
-which the comparison showed at once. ``flow/handoff.tcl`` now writes each
+the early arrival for an output's max delay put the outputs' required
+times 39 ps off in the wrapper, until the block's path reports showed
+which arrival each check uses. ``flow/handoff.tcl`` now writes each
 delay as the budget plus (inputs) or less (outputs) that arrival, and the
 block timed with the hand-off SDC differs from its own constraints by at
 most 0.001 ps at any port edge, at SS and FF.
