@@ -6,7 +6,8 @@ requirements. Each fault below was shown with a failing case, and the plan was
 fixed before the RTL was written. A second reading of the plan added S1 and
 S2. A reading of the first full pass (runs r3 and r4) added C1 to C8 and H1
 to H3. A reading of the hand-off views and integration notes of release 1.0,
-as chip integration would read them, added V1 to V8. The last column names the test or run that covers each case.
+as chip integration would read them, added V1 to V8. The last column names
+the test or run that covers each case.
 
 .. list-table::
    :header-rows: 1

@@ -235,8 +235,9 @@ every output loaded with 5 fF, and with 5% derates on cell and net delays
 (10% on the macros). The BUFx4 gives 15.2 to 17.4 ps of slew at the data
 inputs at SS (6.8 to 8.2 ps at FF), 33.2 ps at ``ec_ready``, 27.5 ps at
 ``rst_core_n`` and 46.2 ps at ``clk_core`` at SS (16.0, 13.3 and 22.2 ps at
-FF), and up to 48.7 ps at the test ports; the models give each input that slew as its ``max_transition`` and
-each output 5 fF as its ``max_capacitance``.
+FF), and up to 48.7 ps at the test ports. The models give each input that
+slew as its ``max_transition`` (the library's limit of 320 ps at the first
+cell does not bind) and each output 5 fF as its ``max_capacitance``.
 
 .. list-table::
    :header-rows: 1
