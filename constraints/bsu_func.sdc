@@ -75,8 +75,10 @@ set_output_delay {*}$cfg_outside -min 0 [get_ports {scan_out[7]}]
 
 # Resets
 set reset_pins [get_ports {rst_core_n rst_cfg_n}]
-# Both reset pins are asynchronous and reach only their reset synchronizers,
-# so one core period bounds them.
+# Both reset pins are asynchronous and reach only the clears of their
+# synchronizers' first two stages and, through them, the third stage, whose
+# output is the reset that the logic takes at a clock edge. One core period
+# bounds them.
 set_max_delay 909 -ignore_clock_latency -from $reset_pins
 # An asynchronous assertion has no hold relation to either clock.
 set_false_path -hold -from $reset_pins

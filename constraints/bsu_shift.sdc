@@ -56,8 +56,8 @@ set_output_delay {*}$cfg_outside -max 2000 $cfg_outputs
 set_output_delay {*}$cfg_outside -min 0 $cfg_outputs
 
 # Reset synchronizers
-set synchronizer_resets [get_pins {*u_core_reset_sync.stage*/RESETN *u_cfg_reset_sync.stage*/RESETN}]
-# Scan mode selects the reset pins around both synchronizers, so their
+set synchronizer_resets [get_pins {*u_core_reset_sync.stage*/RESETN *u_cfg_reset_sync.stage*/RESETN *u_port_reset_sync.stage*/RESETN}]
+# Scan mode selects the reset pins around the synchronizers, so their
 # flops drive nothing in this mode and their removal checks have no meaning.
 set_false_path -from [get_ports {rst_core_n rst_cfg_n}] -to $synchronizer_resets
 

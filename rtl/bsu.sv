@@ -33,8 +33,12 @@ module bsu #(
 );
 
   // Resets
+  // The core also takes the configuration reset through a synchronizer of
+  // its own, which keeps it from performing a request that was raised
+  // before the configuration side was reset.
   logic core_rst;
   logic cfg_rst;
+  logic port_rst;
 
   bsu_reset_sync u_core_reset_sync (
     .clk       (clk_core),
@@ -48,6 +52,13 @@ module bsu #(
     .rst_n     (rst_cfg_n),
     .scan_mode (scan_mode),
     .rst       (cfg_rst)
+  );
+
+  bsu_reset_sync u_port_reset_sync (
+    .clk       (clk_core),
+    .rst_n     (rst_cfg_n),
+    .scan_mode (scan_mode),
+    .rst       (port_rst)
   );
 
   // Chains are stitched in the layout, so the outputs start tied low
@@ -409,6 +420,7 @@ module bsu #(
   bsu_regs u_regs (
     .clk                  (clk_core),
     .rst                  (core_rst),
+    .port_rst             (port_rst),
     .scan_en              (scan_en),
     .xreq                 (xreq),
     .xwrite               (xwrite),

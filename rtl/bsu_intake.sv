@@ -771,6 +771,7 @@ module bsu_intake (
   logic        clear_running;
   logic [6:0]  drain_index;
   logic        drain_go;
+  logic        dec_pending;
 
   // The job registers are read only while drain_busy is high, and in the
   // cycle after it falls. We let them follow the head while the drain is idle
@@ -793,9 +794,11 @@ module bsu_intake (
   end
 
   // The lanes write a byte four cycles after the head passes it, so the
-  // drain of a table waits for the last bytes of its segment to land.
+  // drain of a table waits for the last bytes of its segment to land. The
+  // last drain of a super-block also waits while the one before it has a
+  // decision pending, which the decision start holds.
   assign drain_go = job_pending && !drain_running && flush_wait == 2'd0 && job_codes_ready
-                 && (job_slot != 3'd0 || !store_busy[job_bank]);
+                 && (job_slot != 3'd0 || !store_busy[job_bank]) && !(job_last && dec_pending);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -933,18 +936,28 @@ module bsu_intake (
   end
 
   // Decision start
-  logic        dec_pending;
+  // A super-block is decided only after it has closed, that is after its
+  // last record is written to the sequence buffer, because the buffer and
+  // the registers pair each decision with the oldest close. The write stage
+  // can hold that record behind fill_ready long after the last drain, so we
+  // count the closes that wait for their decision.
   logic        deciding_bank;
+  logic [1:0]  closes_waiting;
+  logic        last_drain_end;
+
+  assign last_drain_end = d3_valid && d3_index == 7'd95 && job_last;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      dec_pending <= 1'b0;
-      dec_start   <= 1'b0;
+      dec_pending    <= 1'b0;
+      dec_start      <= 1'b0;
+      closes_waiting <= '0;
     end else begin
-      dec_start <= 1'b0;
-      if (d3_valid && d3_index == 7'd95 && job_last) begin
+      dec_start      <= 1'b0;
+      closes_waiting <= closes_waiting + 2'(sb_close) - 2'(dec_start);
+      if (last_drain_end) begin
         dec_pending <= 1'b1;
-      end else if (dec_pending && !dec_busy && !dec_start) begin
+      end else if (dec_pending && !dec_busy && !dec_start && closes_waiting != 2'd0) begin
         dec_pending <= 1'b0;
         dec_start   <= 1'b1;
       end
@@ -952,14 +965,16 @@ module bsu_intake (
   end
 
   always_ff @(posedge clk) begin
-    if (d3_valid && d3_index == 7'd95 && job_last) begin
+    if (last_drain_end) begin
       dec_bank   <= job_bank;
       dec_nseg   <= 4'(job_slot) + 4'd1;
       dec_format <= job_format;
     end
   end
 
-  assert property (@(posedge clk) disable iff (rst) !(dec_pending && d3_valid && d3_index == 7'd95 && job_last));
+  assert property (@(posedge clk) disable iff (rst) !(dec_pending && last_drain_end));
+  // Each waiting close holds a sequence-buffer bank, and there are three
+  assert property (@(posedge clk) disable iff (rst) !(closes_waiting == 2'd3 && sb_close && !dec_start));
 
   // Store bank use
   always_ff @(posedge clk) begin

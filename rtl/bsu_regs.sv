@@ -3,9 +3,13 @@
 // in a single core cycle and loads the read data hold; xack rises a cycle
 // after the access and falls after the request has fallen. A core reset only
 // keeps a new access from starting, so the handshake flops have no reset.
+// The configuration reset, synchronized to the core clock as port_rst, also
+// keeps an access from starting, so that a request level left from before
+// that reset is never performed.
 module bsu_regs (
   input  logic        clk,
   input  logic        rst,
+  input  logic        port_rst,
   input  logic        scan_en,
 
   // Configuration port
@@ -87,24 +91,26 @@ module bsu_regs (
   logic [2:0]  counter_step [COUNTERS];
 
   logic [31:0] now;
-  logic [31:0] close_time [2];
-  logic        close_head;
-  logic        close_tail;
+  logic [31:0] close_time [3];
+  logic [1:0]  close_head;
+  logic [1:0]  close_tail;
   logic [31:0] elapsed;
   logic        elapsed_valid;
   logic [31:0] decision_cycles;
   logic [31:0] max_decision_cycles;
 
   // Handshake
-  // The access strobe is the only place the core reset enters, so a reset
-  // can block an access but never cut xack once the access is done.
+  // Either reset enters the handshake only through the access strobe, so a
+  // reset can block an access but never cut xack once the access is done.
+  // Both change only at a core edge, so an access loads all of the read
+  // data hold or none of it.
   bsu_sync u_req_sync (
     .clk (clk),
     .d   (xreq),
     .q   (req_sync)
   );
 
-  assign access = req_sync && !ack_pending && !xack && !rst;
+  assign access = req_sync && !ack_pending && !xack && !rst && !port_rst;
 
   always_ff @(posedge clk) begin
     ack_pending <= access;
@@ -243,30 +249,35 @@ module bsu_regs (
   end
 
   // Decision timing
-  // Up to two closed super-blocks wait for their decisions, and dec_done
-  // always belongs to the older one, so their close times form a queue.
+  // Each closed super-block holds a sequence-buffer bank until its decision,
+  // so up to three wait, and decisions come in the order of the closes.
+  // Their close times form a queue of three.
+  function automatic logic [1:0] next_slot(input logic [1:0] slot);
+    next_slot = (slot == 2'd2) ? 2'd0 : slot + 2'd1;
+  endfunction
+
   always_ff @(posedge clk) begin
     if (rst) begin
       now        <= 32'd0;
-      close_head <= 1'b0;
-      close_tail <= 1'b0;
+      close_head <= 2'd0;
+      close_tail <= 2'd0;
     end else begin
       now <= now + 32'd1;
       if (sb_close_q) begin
-        close_tail <= !close_tail;
+        close_tail <= next_slot(close_tail);
       end
       if (dec_done_q) begin
-        close_head <= !close_head;
+        close_head <= next_slot(close_head);
       end
     end
   end
 
-  for (genvar i = 0; i < 2; i++) begin : g_close_time
+  for (genvar i = 0; i < 3; i++) begin : g_close_time
     logic close_clk;
 
     bsu_clock_gate u_close_gate (
       .clk       (clk),
-      .enable    (sb_close_q && close_tail == 1'(i)),
+      .enable    (sb_close_q && close_tail == 2'(i)),
       .reset     (rst),
       .scan_en   (scan_en),
       .gated_clk (close_clk)

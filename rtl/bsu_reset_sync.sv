@@ -1,4 +1,7 @@
-// Reset synchronizer: asserts at once, releases after two edges
+// Reset synchronizer: the pin clears the first two stages at once, and a
+// third stage without reset passes their level on at the next edge, so the
+// reset rises one edge after the pin falls and falls three edges after it
+// rises, and changes only at an edge of its clock
 module bsu_reset_sync (
   input  logic clk,
   input  logic rst_n,
@@ -8,6 +11,7 @@ module bsu_reset_sync (
 
   logic stage1_n;
   logic stage2_n;
+  logic stage3_n;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -19,7 +23,11 @@ module bsu_reset_sync (
     end
   end
 
+  always_ff @(posedge clk) begin
+    stage3_n <= stage2_n;
+  end
+
   // Scan test drives the reset straight from its pin
-  assign rst = scan_mode ? ~rst_n : ~stage2_n;
+  assign rst = scan_mode ? ~rst_n : ~stage3_n;
 
 endmodule

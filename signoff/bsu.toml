@@ -68,14 +68,14 @@ scheme = "reset"
 from = ["rst_core_n"]
 to = ["u_core_reset_sync.stage1_n", "u_core_reset_sync.stage2_n"]
 modes = ["func"]
-reason = "asynchronous core reset, asserted at once and released through bsu_reset_sync in clk_core"
+reason = "asynchronous core reset, which clears the first two stages of bsu_reset_sync in clk_core at once, and whose third stage passes it to the logic at a clock edge"
 
 [[crossing]]
 scheme = "reset"
 from = ["rst_cfg_n"]
-to = ["u_cfg_reset_sync.stage1_n", "u_cfg_reset_sync.stage2_n"]
+to = ["u_cfg_reset_sync.stage1_n", "u_cfg_reset_sync.stage2_n", "u_port_reset_sync.stage1_n", "u_port_reset_sync.stage2_n"]
 modes = ["func"]
-reason = "asynchronous configuration reset, asserted at once and released through bsu_reset_sync in clk_cfg"
+reason = "asynchronous configuration reset, which clears the first two stages of a bsu_reset_sync in clk_cfg and of one in clk_core at once, and whose third stages pass it to the logic at a clock edge"
 
 # Hand-off views, committed in views/: the abstract, the pin order, the
 # timing models for max and min analysis at SS and FF, the hand-off SDC

@@ -34,6 +34,7 @@ module tb_config;
   logic rst_cfg_n  = 1'b0;
   logic rst_core;
   logic rst_cfg;
+  logic rst_port;
 
   bsu_reset_sync u_core_reset (
     .clk       (clk_core),
@@ -47,6 +48,13 @@ module tb_config;
     .rst_n     (rst_cfg_n),
     .scan_mode (1'b0),
     .rst       (rst_cfg)
+  );
+
+  bsu_reset_sync u_port_reset (
+    .clk       (clk_core),
+    .rst_n     (rst_cfg_n),
+    .scan_mode (1'b0),
+    .rst       (rst_port)
   );
 
   // Unit signals
@@ -101,6 +109,7 @@ module tb_config;
   bsu_regs u_regs (
     .clk                  (clk_core),
     .rst                  (rst_core),
+    .port_rst             (rst_port),
     .scan_en              (1'b0),
     .xreq                 (xreq),
     .xwrite               (xwrite),
