@@ -31,4 +31,4 @@ ci-signoff:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci
 
 # Everything that runs on each landing
-ci: model unit ci-signoff place signoff-early check-floorplan
+ci: model unit ci-signoff place signoff-early check-floorplan reset-check

@@ -274,6 +274,7 @@ signoff: $(BUILD)/6_final.gds $(BUILD)/bsu_ff.lib
 	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \
 	$(MAKE) --no-print-directory scan-sim SCAN_DB=$(BUILD)/6_final.odb SCAN_CHAINS=$(BUILD)/scan_chains_tree.txt || failed="$$failed scan-sim"; \
+	$(MAKE) --no-print-directory reset-check NETLIST=$(BUILD)/6_final.v || failed="$$failed reset-check"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every part passed"
 

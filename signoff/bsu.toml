@@ -169,3 +169,10 @@ build = "python3 tests/cases/faults/optimistic_arc.py"
 command = "make model-check"
 says = "more optimistic than the block"
 needs = ["build/bsu/6_final.odb", "build/bsu/6_final.spef", "build/bsu/bsu_ss.lib", "build/bsu/bsu_ss_min.lib", "build/bsu/bsu_ff.lib", "build/bsu/bsu_ff_min.lib", "build/bsu/bsu_func_ss.sdc", "build/bsu/bsu_func_ff.sdc"]
+
+[[fault]]
+name = "reset_from_async_stage"
+build = "python3 tests/cases/faults/reset_at_once.py"
+command = "make reset-check"
+says = "changes between clock edges and reaches"
+needs = ["build/bsu/1_synth.v"]

@@ -1,11 +1,11 @@
-# Netlist simulations of our own: four-state reset check and scan shift
+# Netlist checks of our own: four-state reset, scan shift and reset paths
 
 FLOW_HOME ?= /opt/orfs/flow
 CHECKS_DIR := build/checks
 CELL_MODELS := $(CHECKS_DIR)/cells/asap7_cells.v
 KIT_CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 
-.PHONY: xcheck scan-sim
+.PHONY: xcheck scan-sim reset-check
 
 # Kit cell models under all three flavour names
 # The kit ships RVT models only, and the flavours differ in timing alone.
@@ -32,3 +32,13 @@ SCAN_CHAINS ?= build/bsu/scan_chains.txt
 
 scan-sim: $(SCAN_DB) $(CELL_MODELS)
 	CELL_MODELS=$(CELL_MODELS) bash tests/scan/run.sh $(SCAN_DB) $(SCAN_CHAINS)
+
+# Reset ports and the outputs of registers with a clear or preset, against
+# their synchronizers. No prerequisites, so that a planted fault is checked
+# as it lies; make signoff runs it on the final netlist.
+NETLIST ?= build/bsu/1_synth.v
+
+reset-check:
+	@mkdir -p $(LOGS)
+	NETLIST=$(NETLIST) openroad -no_init -exit scripts/reset_check.tcl 2>&1 | tee $(LOGS)/reset_check.log | grep -v '^\[INFO'
+	@grep -q '^reset check: PASS' $(LOGS)/reset_check.log
