@@ -440,12 +440,16 @@ Resets, gives what each does.
      - First transfer after release
    * - ``rst_core_n``
      - 4 ``clk_core`` cycles
-     - ``mf_ready`` is high from the 66th ``clk_core`` edge after the
-       release, once the literal tables are cleared, so the 67th can take a
+     - ``mf_ready`` is high from the 67th ``clk_core`` edge after the
+       release, once the literal tables are cleared, so the 68th can take a
        beat
    * - ``rst_cfg_n``
      - 4 ``clk_cfg`` cycles
      - the next request once ``cfg_ack`` is low
+
+At power-up ``rst_cfg_n`` must fall no later than ``rst_core_n`` rises, so
+that the core never performs a request level left from power-up. Asserting
+both together meets this.
 
 The configuration port is a four-phase handshake on ``clk_cfg``: the host
 raises ``cfg_req`` with ``cfg_write``, ``cfg_addr`` and ``cfg_wdata`` and

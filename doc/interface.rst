@@ -380,19 +380,33 @@ the clocks running.
        clears the literal tables in 64 cycles before ``mf_ready`` rises
    * - ``rst_cfg_n``
      - 4 ``clk_cfg`` cycles
-     - returns the configuration port to idle with ``cfg_ack`` low; the core
-       keeps running
+     - returns the configuration port to idle with ``cfg_ack`` low and keeps
+       the core from starting an access; the core keeps running
 
-The minimum lengths come from the synchronizers and the gates. A reset
-synchronizer asserts at once and releases after two edges of its clock. While
-it is asserted, each clock gate is held open, which its latch passes at the
-next edge, and one more edge clears every flop, since no pipeline needs more
-than one reset edge. That makes 4 ``clk_core`` cycles. The configuration reset
-also has to outlast the handshake. In the first ``clk_cfg`` cycle it clears
-the request to the core, the core's acknowledge falls within 4 ``clk_core``
-cycles, which is less than one ``clk_cfg`` cycle, and two more ``clk_cfg``
-edges bring the fall through the acknowledge synchronizer, which has no
-reset. That also makes 4 ``clk_cfg`` cycles.
+A reset pin is asynchronous. Its synchronizer passes a fall on at the first
+rising edge of its clock after it and a rise at the third, so the reset
+inside the block changes only at a clock edge. A fall therefore takes effect
+at the second rising edge after it, or at the third if it comes within a
+flop's setup time of the first. A transfer on that edge still completes, and
+none completes after it.
+
+The minimum lengths come from the synchronizers and the gates. While a reset
+is asserted, each clock gate is held open, which its latch passes at the next
+edge, and one more edge clears every flop, since no pipeline needs more than
+one reset edge. The configuration reset also has to outlast the handshake.
+At the second ``clk_cfg`` edge after the fall it clears the request to the
+core, the core's acknowledge falls within 4 ``clk_core`` cycles, which is
+less than one ``clk_cfg`` cycle, and two more ``clk_cfg`` edges bring the fall
+through the acknowledge synchronizer, which has no reset. Both fit within 4
+cycles of each clock and the three edges of the release.
+
+The request to the core and its holds have no reset. The core therefore
+takes ``rst_cfg_n`` through a synchronizer of its own in ``clk_core`` and
+starts no access while that reset is asserted, so a request raised before a
+configuration reset is never performed. At power-up these flops can hold any
+value, so ``rst_cfg_n`` must fall no later than ``rst_core_n`` rises.
+Asserting both together meets this, at any lengths above the minimums and
+released in either order.
 
 A core reset alone leaves the configuration port's handshake as it is. A
 request waits without acknowledge until the core is out of reset, and is then
@@ -402,18 +416,14 @@ never cuts a handshake phase that has started, and after it the first access
 returns the reset value of the register it reads.
 
 A configuration reset alone returns the port to idle. A request cut by it is
-performed whole or not at all: if the core has already seen the request, the
-access is done; otherwise it is dropped. The port takes a new request only
+performed whole or not at all: if the core has already performed the access,
+it completes; otherwise it is dropped. The port takes a new request only
 after the core's acknowledge of the old one has fallen, so no stale
 acknowledge completes the next access.
 
-A reset pin is asynchronous, so its assertion takes effect at the first rising
-edge of its clock after it falls. A transfer on that edge still completes, and
-none completes after it.
-
 After a core reset the first clear write comes one edge after the
-synchronizer releases, and ``mf_ready`` is high from the 66th rising edge of
-``clk_core`` after ``rst_core_n`` rises, so the 67th is the first that can
+synchronizer releases, and ``mf_ready`` is high from the 67th rising edge of
+``clk_core`` after ``rst_core_n`` rises, so the 68th is the first that can
 take a beat (the 65th with ``scan_mode`` high, which bypasses the
 synchronizer).
 

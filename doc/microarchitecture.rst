@@ -85,8 +85,13 @@ Intake to segment store (drain)
 
 The first drain word is issued five cycles after the close is taken, and the
 96 words follow on consecutive cycles from flops. ``dec_start`` comes at the
-earliest in the cycle after word 95. ``sb_close`` comes in the cycle of the
-last ``rec_valid``, and ``inject_used`` is ``rec_valid`` with the arm set, so
+earliest in the cycle after word 95, and never before the super-block's
+``sb_close``, because the sequence buffer and the registers pair each
+``dec_done`` with the oldest close. The write stage can hold the last record
+behind ``fill_ready`` long after the last drain, so the intake counts the
+closes that wait for a decision, and a super-block's last drain waits while
+the one before it still waits for its start. ``sb_close`` comes in the cycle
+of the last ``rec_valid``, and ``inject_used`` is ``rec_valid`` with the arm set, so
 the registers clear the arm in that cycle.
 
 The segment store writes macro ``drain_word`` mod 3 of the bank at address 32
@@ -106,8 +111,8 @@ Intake to merge control (decision)
    * - ``dec_start``
      - 1
      - intake
-     - pulse, decide the super-block whose last drain has ended; only while
-       ``dec_busy`` is low
+     - pulse, decide the oldest closed super-block once its last drain has
+       ended; only while ``dec_busy`` is low
    * - ``dec_bank``
      - 1
      - intake
@@ -237,7 +242,9 @@ Intake to the registers
      - intake
      - STATUS[2]
 
-``dec_busy`` gives STATUS[3].
+``dec_busy`` gives STATUS[3]. Each closed super-block holds a sequence-buffer
+bank until its decision, so up to three wait at once, and the registers keep
+three close times for the decision time.
 
 Configuration crossing
 ----------------------
@@ -268,6 +275,10 @@ Configuration crossing
      - regs
      - held from before ``xack`` rises until after ``xreq`` falls
 
+``bsu_regs`` also takes ``rst_cfg_n`` through its own ``bsu_reset_sync`` in
+``clk_core`` (``port_rst``) and starts no access while it is high, so that a
+request level left from before a configuration reset is never performed.
+
 Wrappers
 --------
 
@@ -291,9 +302,10 @@ Wrappers
    * - ``bsu_sync``
      - ``clk``, ``d``, ``q``; two flops, no reset
    * - ``bsu_reset_sync``
-     - ``clk``, ``rst_n``, ``scan_mode``, ``rst``; asserts at once,
-       releases after two edges, and follows ``rst_n`` directly while
-       ``scan_mode`` is high
+     - ``clk``, ``rst_n``, ``scan_mode``, ``rst``; two stages cleared by
+       ``rst_n`` and a third without reset, so ``rst`` rises one edge after
+       ``rst_n`` falls and falls three edges after it rises; follows
+       ``rst_n`` directly while ``scan_mode`` is high
 
 Read data of each macro appears in the cycle after the read and is registered
 by its user before any logic.

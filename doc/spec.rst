@@ -498,8 +498,12 @@ Clocks, resets and test
 The two clocks are asynchronous. Mode ``func`` holds ``scan_en`` and
 ``scan_mode`` at 0, and mode ``shift`` holds both at 1.
 
-Each reset pin is synchronized in its own domain by ``bsu_reset_sync``, which
-asserts at once and releases after two clock edges. Every other flop resets
+Each reset pin is synchronized in its own domain by ``bsu_reset_sync``. The
+pin clears the first two stages at once, and a third stage without reset
+passes their level to the logic at the next edge, so the reset rises one edge
+after the pin falls, falls three edges after it rises, and changes only at a
+clock edge. The core also synchronizes ``rst_cfg_n`` in ``clk_core`` and
+starts no configuration access while it is asserted. Every other flop resets
 synchronously, because ASAP7's scan flops have no asynchronous reset. Each
 ``bsu_clock_gate`` ORs its domain's synchronized reset into the gate enable,
 so every gated flop sees clock edges while its reset is asserted. With
@@ -508,7 +512,9 @@ so every gated flop sees clock edges while its reset is asserted. With
 The handshake flops of the configuration crossing and the address, write-data
 and read-data holds have no reset. The holds are loaded through an enable mux
 and never through a gate that a reset opens, so a reset can't overwrite a
-value that the other domain is about to capture.
+value that the other domain is about to capture. Since both resets reach the
+access strobe only at a clock edge, an access loads every bit of the
+read-data hold or none of them.
 
 A clock gate drives only leaf buffers, so its clock pin is reached one
 leaf stage (about 40 ps at SS) before its flops, and the ICG needs about 56

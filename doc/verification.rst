@@ -125,6 +125,17 @@ reset or if ``mf_ready`` does not rise. It was shown to fail with the release
 unit's reset pins cut. It cannot see a missing reset on a flop whose input is
 known during reset, because its clock gate is open then.
 
+``make reset-check`` reads a netlist with the functional constraints and
+follows every signal that can change between clock edges, that is the reset
+pins and the outputs of flops whose clear is in use, through the logic. Each
+may reach clears and the data pin of one flop, the next synchronizer stage,
+and nothing else. On the synthesized netlist of the RTL before the reset
+repair (``4467832``) it failed with 2,913 endpoints, among them 2,722 flop data
+pins such as the read-data hold and 187 clock-gate enables, and on the
+repaired RTL it passes. The fault ``reset_from_async_stage`` moves the core
+reset back to the second stage and makes it fail. It runs in CI on the
+synthesized netlist and in ``make signoff`` on the final one.
+
 ``make scan-sim`` shifts a pattern through each of the eight chains of the
 placed netlist (the final one under ``make signoff``), first with ``clk_core`` alone, then ``clk_cfg`` alone, then
 both, and expects it at ``scan_out[k]`` after the chain's length, inverted
@@ -152,7 +163,7 @@ The sign-off command ran on the routed blocks of runs r3 and r4 (RTL
      - the final netlist matched to the RTL, by proof
    * - crossings
      - the request and acknowledge synchronizers, the qualified address,
-       write-data and read-data holds, and both reset synchronizers, as
+       write-data and read-data holds, and the reset synchronizers, as
        ``signoff/bsu.toml`` lists them
    * - structure, size
      - no latch, loop, constant output, unread input or badly driven net;
