@@ -210,7 +210,8 @@ Entropy-coder link
 
 A record moves on a rising edge of ``clk_core`` at which ``ec_valid`` and
 ``ec_ready`` are both high. While ``ec_valid`` is high and ``ec_ready`` low,
-``ec_data`` holds. While ``ec_valid`` is low, ``ec_data`` is undefined. Records leave in the order their sequences arrived. Bit 78
+``ec_data`` holds. Once ``ec_valid`` is high it stays high until the record
+moves, except in a core reset. While ``ec_valid`` is low, ``ec_data`` is undefined. Records leave in the order their sequences arrived. Bit 78
 is set on the last record of each partition, so the last record of every
 super-block has it. Bit 79 is set when either stored word fails its even
 parity. Bits 77:0 are the stored record {word 1, word 0} of the specification
@@ -242,7 +243,8 @@ Registers
 ---------
 
 Addresses are word addresses. Reads of an address not listed return 0, and
-writes to them or to a read-only register are ignored.
+bits not listed read 0 and ignore writes. Writes to an address not listed or
+to a read-only register are ignored.
 
 .. list-table::
    :header-rows: 1
@@ -261,8 +263,9 @@ writes to them or to a read-only register are ignored.
      - CONTROL
      - RW
      - 0
-     - [0] format, 0 Zstandard and 1 Deflate; [1] counter clear, write 1,
-       reads 0; [2] parity inject, write 1 to arm, reads 1 while armed
+     - [0] format, 0 Zstandard and 1 Deflate; [1] counter clear, write 1 to
+       zero SEQ_IN to MAX_DECISION_CYCLES, reads 0; [2] parity inject, write
+       1 to arm, reads 1 while armed
    * - 0x02
      - MERGE_MARGIN
      - RW
@@ -273,7 +276,10 @@ writes to them or to a read-only register are ignored.
      - R
      - 0
      - [0] ready (table clear done); [1] stream open; [2] format of the
-       open stream; [3] decision running; [4] release running
+       open stream, or of the last one when none is open (0 after reset);
+       [3] decision running, from the later of the last drain's end and the
+       close to the boundary mask; [4] release running, also while a record
+       waits for ``ec_ready``
    * - 0x04
      - SEQ_IN
      - R
@@ -327,6 +333,12 @@ writes to them or to a read-only register are ignored.
 
 The counters are 32 bits and wrap. The decision time runs from the cycle in
 which a super-block closes to the cycle in which its boundary mask is known.
+SEQ_IN, LIT_BYTES and PROTOCOL_ERRORS count a beat, and STATUS.stream open
+follows it, when the intake processes it, so while the intake stalls, up to
+three beats that have moved are not yet counted. A super-block closes, for
+SUPER_BLOCKS, the decision time and the MERGE_MARGIN window, when its last
+record is written to the sequence buffer, which can come after the stalls of
+the specification's section Intake.
 
 Requests that meet
 ------------------
