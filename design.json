@@ -70,7 +70,8 @@
       "+test=resets +seed=7",
       "+test=resets +seed=8",
       "+test=reset_sweep +seed=9",
-      "+test=thresholds +seed=10"
+      "+test=thresholds +seed=10",
+      "+test=late_close_held,late_close_full,close_queue,reset_start +seed=11"
     ],
     "timescale": "1ns/1ps"
   },

@@ -10,10 +10,10 @@ module bsu_tb;
   localparam int INPUT_DEPTH = 4;
   localparam int HOST_TIMEOUT = 4000;
 
-  // Edges from the rise of rst_core_n to the first one that samples mf_ready high: two
+  // Edges from the rise of rst_core_n to the first one that samples mf_ready high: three
   // through the synchronizer, one to start the clear, and 64 clear writes, the last of
   // them in the cycle in which mf_ready is high. Scan mode skips the synchronizer.
-  localparam int READY_EDGES = 67;
+  localparam int READY_EDGES = 68;
 
   // Clocks and resets
 
@@ -30,10 +30,18 @@ module bsu_tb;
     forever #(half) clk_core = ~clk_core;
   end
 
-  // Odd start phase, so clk_cfg edges fall at varied points of the clk_core cycle
+  // Odd start phase, so clk_cfg edges fall at varied points of the clk_core cycle.
+  // While cfg_clock_held is high the clock stops low before its next rising edge,
+  // and it rises at once when the hold ends.
+  bit cfg_clock_held = 1'b0;
+
   initial begin
     #(0.37);
-    forever #(CFG_PERIOD / 2.0) clk_cfg = ~clk_cfg;
+    forever begin
+      #(CFG_PERIOD / 2.0);
+      if (!clk_cfg && cfg_clock_held) wait (!cfg_clock_held);
+      clk_cfg = ~clk_cfg;
+    end
   end
 
   // Design
@@ -123,7 +131,9 @@ module bsu_tb;
   int reset_edges = 0;
   int release_edges = 0;
   real core_release_time = 0.0;
+  real core_fall_time = 0.0;
   bit release_phase_known = 1'b0;
+  bit fall_phase_known = 1'b1;
   bit ready_seen = 1'b0;
   bit ready_timeout_reported = 1'b0;
 
@@ -349,15 +359,19 @@ module bsu_tb;
   int shadow_margin = 0;
 
   always @(posedge rst_core_n) core_release_time = $realtime;
+  always @(negedge rst_core_n) core_fall_time = $realtime;
 
   always @(posedge clk_core) begin
     cycle++;
     if (!rst_core_n) begin
       if (reset_edges == 0) core_reset_actions();
       reset_edges++;
-      // Judge the outputs from the second edge, because the gates are open by the first
-      // rising edge after the reset rises and that edge clears every flop
-      if (reset_edges >= 2) begin
+      // Judge the outputs from the third edge. The synchronizer passes the fall on at the
+      // first edge, the gates are open by the second, and that edge clears every flop.
+      // Scan mode skips the synchronizer, so there the second edge is judged. A pin that
+      // falls right at an edge may take the next edge as its first.
+      if (reset_edges == 1) fall_phase_known = ($realtime - core_fall_time > 0.05);
+      if (reset_edges >= (scan_mode ? 2 : 3) + (fall_phase_known ? 0 : 1)) begin
         if (mf_ready) fail("mf_ready high during core reset");
         if (ec_valid) fail("ec_valid high during core reset");
       end
@@ -378,7 +392,7 @@ module bsu_tb;
         if (mf_ready) begin
           ready_seen = 1'b1;
           if (release_edges < 64) fail($sformatf("mf_ready rose %0d cycles after core reset", release_edges));
-          else if (release_phase_known && release_edges != (scan_mode ? READY_EDGES - 2 : READY_EDGES))
+          else if (release_phase_known && release_edges != (scan_mode ? READY_EDGES - 3 : READY_EDGES))
             fail($sformatf("mf_ready first high at edge %0d after core reset, scan_mode %0d", release_edges, scan_mode));
         end else if (release_edges > 100 && !ready_timeout_reported) begin
           fail("mf_ready still low 100 cycles after core reset");
@@ -1989,21 +2003,270 @@ module bsu_tb;
     check_registers();
   endtask
 
+  // Streams that close super-blocks back to back
+
+  // One sequence and four literal bytes on every beat, short enough that only
+  // the 256-sequence rule closes segments
+  function automatic void full_rate_stream(int count, ref beat_t beats [$]);
+    for (int i = 0; i < count; i++) begin
+      sequence_t s;
+      beat_t beat;
+      s.literal_length = 4;
+      s.match_length = $urandom_range(3, 50);
+      s.offset = random_offset(1'b0);
+      s.repeat_code = ($urandom_range(7) == 0) ? $urandom_range(1, 3) : 0;
+      beat.seq_valid = 1'b1;
+      beat.seq = pack_sequence(s);
+      beat.lit_valid = 4'hF;
+      for (int lane = 0; lane < 4; lane++) beat.lit_data[8 * lane +: 8] = random_byte();
+      beat.last = (i == count - 1);
+      beats.push_back(beat);
+    end
+  endfunction
+
+  function automatic void one_sequence_streams(int count, ref beat_t beats [$]);
+    for (int i = 0; i < count; i++) beats.push_back(sequence_beat(0, 4, 1, 4'b0000, 1'b1));
+  endfunction
+
+  // Ten one-sequence streams from reset with the output held, so that the
+  // later ones close while no sequence-buffer bank is free
+  task automatic test_late_close_held();
+    beat_t beats [$];
+    valid_percent = 100;
+    ready_mode = 0;
+    one_sequence_streams(10, beats);
+    sink_hold = 1'b1;
+    fork
+      core_reset(4);
+      begin
+        @(posedge rst_core_n);
+        foreach (beats[i]) beat_queue.push_back(beats[i]);
+      end
+    join
+    wait_ready();
+    core_cycles(3000);
+    sink_hold = 1'b0;
+    wait_quiet(20000);
+    closes_go_on();
+  endtask
+
+  // Two full super-blocks at full rate, then ten one-sequence streams
+  task automatic test_late_close_full();
+    beat_t beats [$];
+    valid_percent = 100;
+    ready_mode = 0;
+    palette = 1;
+    set_format(1'b0);
+    full_rate_stream(2048, beats);
+    full_rate_stream(2048, beats);
+    one_sequence_streams(10, beats);
+    foreach (beats[i]) beat_queue.push_back(beats[i]);
+    wait_quiet(20000);
+    closes_go_on();
+  endtask
+
+  // The block takes and releases streams after the late closes
+  task automatic closes_go_on();
+    beat_t beats [$];
+    one_sequence_streams(10, beats);
+    random_stream(1'b1, 3, beats);
+    full_rate_stream(300, beats);
+    set_format(1'b0);
+    set_margin(0);
+    foreach (beats[i]) beat_queue.push_back(beats[i]);
+    wait_quiet(20000);
+    check_registers();
+  endtask
+
+  // Streams A to E: A and C full, B, D and E of one sequence. D and E wait
+  // for a free bank until A's release ends, then close while C's decision runs,
+  // so three closes wait for their decisions at once. A hold of the output
+  // during A's release moves D and E closer to the end of C's decision.
+  task automatic close_queue_pass(int hold_cycles);
+    beat_t beats [$];
+    bit [31:0] value;
+    longint first = beats_accepted;
+    longint sent = seq_out_total;
+    longint c_last_accept;
+    longint c_first_record;
+    // Last drain, single pass and seven pair passes
+    int shortest = 96 + 48 + 7 * 101;
+
+    valid_percent = 100;
+    ready_mode = 0;
+    palette = 1;
+    set_format(1'b0);
+    set_margin(0);
+    full_rate_stream(2048, beats);
+    one_sequence_streams(1, beats);
+    full_rate_stream(2048, beats);
+    one_sequence_streams(2, beats);
+    cfg_wait();
+    foreach (beats[i]) beat_queue.push_back(beats[i]);
+
+    if (hold_cycles > 0) begin
+      wait (seq_out_total == sent + 1);
+      sink_hold = 1'b1;
+      core_cycles(hold_cycles);
+      sink_hold = 1'b0;
+    end
+    wait (beats_accepted == first + 2 * 2048 + 1);
+    c_last_accept = cycle;
+
+    // D's decision starts right after C's and runs at least its single pass,
+    // so a read raised as C's first record leaves lands while the register
+    // still holds C's time
+    wait (seq_out_total == sent + 2048 + 2);
+    c_first_record = cycle;
+    cfg_read_register(ADDR_DECISION_CYCLES, value);
+    $display("close_queue: output held %0d cycles, C's last beat in cycle %0d, its first record in %0d, DECISION_CYCLES %0d",
+             hold_cycles, c_last_accept, c_first_record, value);
+    if (value < shortest || value > c_first_record - c_last_accept)
+      fail($sformatf("DECISION_CYCLES reads %0d after the decision of a full super-block, want %0d to %0d",
+                     value, shortest, c_first_record - c_last_accept));
+    wait_quiet(20000);
+  endtask
+
+  task automatic test_close_queue();
+    close_queue_pass(0);
+    close_queue_pass(600);
+    check_registers();
+  endtask
+
+  // Both resets at their minimum lengths with a write of CONTROL = 5 in the
+  // crossing. The request either waits in a core reset that began before it,
+  // as power-up can leave the crossing, or is on its way when both pins fall
+  // together. The first clk_cfg edge comes late after the fall, and either pin
+  // may rise first. Afterwards every register holds its reset value.
+  task automatic reset_start_round(bit waiting, real delay, real phase, bit cfg_first);
+    bit [31:0] margin = $urandom | 1;
+    int errors_before = errors;
+    beat_t beats [$];
+    real fall;
+    real first_edge;
+    string what;
+    string first_pin;
+
+    cfg_wait();
+    cfg_write_register(ADDR_MERGE_MARGIN, margin);
+    cfg_write_register(ADDR_CONTROL, 32'h1);
+    if (waiting) begin
+      @(posedge clk_core);
+      #(core_period * 0.3);
+      rst_core_n = 1'b0;
+      core_cycles(4);
+    end
+    cfg_issue(1'b1, ADDR_CONTROL, 32'h5);
+    wait (host_state == HOST_REQUEST);
+    if (waiting) begin
+      // Long enough for the request to reach the core's synchronizer
+      repeat (6) @(posedge clk_cfg);
+      cfg_clock_held = 1'b1;
+      #(CFG_PERIOD);
+      @(posedge clk_core);
+      #(core_period * 0.3);
+    end else begin
+      #(delay);
+      cfg_clock_held = 1'b1;
+    end
+
+    fall = $realtime;
+    rst_core_n = 1'b0;
+    rst_cfg_n = 1'b0;
+    fork
+      begin
+        #(phase);
+        cfg_clock_held = 1'b0;
+      end
+      begin
+        @(posedge clk_cfg);
+        first_edge = $realtime - fall;
+      end
+      begin
+        #(4.0 * CFG_PERIOD + 0.05);
+        rst_cfg_n = 1'b1;
+      end
+      begin
+        if (cfg_first) #(4.0 * CFG_PERIOD + 0.05 + $urandom_range(1, 3) * core_period);
+        else #(4.0 * core_period + 0.05);
+        rst_core_n = 1'b1;
+      end
+    join
+
+    if (waiting) what = "request waiting in a core reset";
+    else what = $sformatf("pins fall %0.2f ns into a request", delay);
+    first_pin = cfg_first ? "rst_cfg_n" : "rst_core_n";
+    what = $sformatf("%s, first clk_cfg edge %0.2f ns after the fall, %s rises first", what, first_edge, first_pin);
+    wait_ready();
+    cfg_wait();
+    expect_register(ADDR_CONTROL, 32'h0, what);
+    expect_register(ADDR_MERGE_MARGIN, 32'h0, what);
+    expect_register(ADDR_STATUS, 32'h1, what);
+    check_registers();
+    full_rate_stream(8, beats);
+    foreach (beats[i]) beat_queue.push_back(beats[i]);
+    wait_quiet(5000);
+    if (errors > errors_before) $display("%0.3f ns errors above after %s", $realtime, what);
+  endtask
+
+  task automatic test_reset_start();
+    real phases [$] = '{0.1, 0.9, 1.7, 2.5, 3.3, 4.1, 4.8, 4.9};
+    valid_percent = 100;
+    ready_mode = 0;
+    palette = 1;
+    foreach (phases[i]) begin
+      for (int cfg_first = 0; cfg_first < 2; cfg_first++) reset_start_round(1'b1, 0.0, phases[i], 1'(cfg_first));
+    end
+    // Every 0.5 ns from the request to beyond its acknowledge
+    for (int step = 0; step < 80; step++) begin
+      reset_start_round(1'b0, 0.1 + 0.5 * step, 0.1 * $urandom_range(1, 49), 1'(step % 2));
+    end
+  endtask
+
   // Run selection and watchdog
 
+  // One test, or several separated by commas, run in turn
+  task automatic run_test(string name);
+    case (name)
+      "workload":        test_workload();
+      "random":          test_random(60000);
+      "limits":          test_limits();
+      "errors":          test_errors();
+      "review":          test_review();
+      "resets":          test_resets();
+      "reset_sweep":     test_reset_sweep();
+      "thresholds":      test_thresholds();
+      "late_close_held": test_late_close_held();
+      "late_close_full": test_late_close_full();
+      "close_queue":     test_close_queue();
+      "reset_start":     test_reset_start();
+      default:           fail($sformatf("unknown test %s", name));
+    endcase
+  endtask
+
   initial begin
-    real limit_ns;
+    real limit_ns = 0.0;
+    string names [$];
+    int start = 0;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
     clear_bases();
     for (int i = 0; i < HISTORY; i++) history[i].epoch = -1;
-    case (test_name)
-      "workload": limit_ns = 60000.0;
-      "limits":   limit_ns = 400000.0;
-      "thresholds": limit_ns = 800000.0;
-      default:    limit_ns = 250000.0;
-    endcase
+    for (int i = 0; i <= test_name.len(); i++) begin
+      if (i == test_name.len() || test_name[i] == ",") begin
+        names.push_back(test_name.substr(start, i - 1));
+        start = i + 1;
+      end
+    end
+    foreach (names[i]) begin
+      case (names[i])
+        "workload":   limit_ns += 60000.0;
+        "limits":     limit_ns += 400000.0;
+        "thresholds": limit_ns += 800000.0;
+        default:      limit_ns += 250000.0;
+      endcase
+    end
     fork
       begin
         #(limit_ns);
@@ -2012,17 +2275,7 @@ module bsu_tb;
       end
     join_none
     start_run();
-    case (test_name)
-      "workload":    test_workload();
-      "random":      test_random(60000);
-      "limits":      test_limits();
-      "errors":      test_errors();
-      "review":      test_review();
-      "resets":      test_resets();
-      "reset_sweep": test_reset_sweep();
-      "thresholds":  test_thresholds();
-      default:       fail($sformatf("unknown test %s", test_name));
-    endcase
+    foreach (names[i]) run_test(names[i]);
     wait_quiet();
     cfg_wait();
     finish_run();

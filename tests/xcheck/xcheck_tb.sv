@@ -5,6 +5,12 @@ module xcheck_tb;
 
   localparam int CHECK_CYCLES = 400;
   localparam int READY_BOUND = 80;
+  localparam real CORE_PERIOD = 0.909;
+  localparam real CFG_PERIOD = 5.0;
+
+  // The record of one sequence (literal length 0, match length 4, offset 1)
+  // alone in a Zstandard stream, from the reference model
+  localparam logic [79:0] ONE_SEQUENCE_RECORD = 80'h7102_0000_0004_0008_0000;
 
   logic        clk_core = 1'b0;
   logic        clk_cfg = 1'b0;
@@ -38,32 +44,53 @@ module xcheck_tb;
   bsu dut (.*);
 
   // Clocks
-  // clk_core is 909 ps, split 455 low and 454 high at the 1 ps step
+  // clk_core is 909 ps, split 455 low and 454 high at the 1 ps step. clk_cfg
+  // runs while cfg_clock_run is high, and rises at once when it is set.
   always begin
     #0.455 clk_core = 1'b1;
     #0.454 clk_core = 1'b0;
   end
 
-  always #2.5 clk_cfg = ~clk_cfg;
+  bit cfg_clock_run = 1'b0;
+
+  initial begin
+    forever begin
+      wait (cfg_clock_run);
+      clk_cfg = 1'b1;
+      #(CFG_PERIOD / 2.0);
+      clk_cfg = 1'b0;
+      #(CFG_PERIOD / 2.0);
+    end
+  end
 
   // Resets
-  // Both pins fall together at 10 ns, between clock edges, and each rises
-  // after exactly four periods of its own clock.
-  initial begin
-    #10;
+  // Both pins fall together, between clock edges, and each rises after exactly
+  // four periods of its own clock, or rst_core_n a little after rst_cfg_n.
+  // The first clk_cfg edge comes phase ns after the fall, so the clock must be
+  // stopped before.
+  task automatic reset_both(real phase, bit cfg_first);
     rst_core_n = 1'b0;
     rst_cfg_n = 1'b0;
     fork
-      #(4 * 0.909) rst_core_n = 1'b1;
-      #(4 * 5.0) rst_cfg_n = 1'b1;
+      #(phase) cfg_clock_run = 1'b1;
+      #(4 * CFG_PERIOD) rst_cfg_n = 1'b1;
+      #(cfg_first ? 4 * CFG_PERIOD + 2 * CORE_PERIOD : 4 * CORE_PERIOD) rst_core_n = 1'b1;
     join
+  endtask
+
+  initial begin
+    #10;
+    reset_both(4.8, 1'b0);
   end
 
   // Checks
   int core_cycle = -1;
   int ready_cycle = -1;
   int errors = 0;
+  int messages = 0;
   bit cfg_released = 1'b0;
+  bit idle_checks = 1'b1;
+  event idle_done;
 
   localparam int MF_READY = 0;
   localparam int EC_VALID = 1;
@@ -84,7 +111,8 @@ module xcheck_tb;
 
   task automatic wrong_value(input string what);
     errors++;
-    if (errors <= 10) begin
+    messages++;
+    if (messages <= 20) begin
       $display("xcheck: core cycle %0d: %s", core_cycle, what);
     end
   endtask
@@ -100,7 +128,9 @@ module xcheck_tb;
   end
 
   always @(posedge rst_core_n) begin
-    core_cycle = 0;
+    if (core_cycle < 0) begin
+      core_cycle = 0;
+    end
   end
 
   always @(posedge rst_cfg_n) begin
@@ -114,15 +144,15 @@ module xcheck_tb;
 
       if ($isunknown(mf_ready)) begin
         unknown_output(MF_READY);
-      end else if (ready_cycle < 0 && mf_ready) begin
+      end else if (idle_checks && ready_cycle < 0 && mf_ready) begin
         ready_cycle = core_cycle;
-      end else if (ready_cycle >= 0 && !mf_ready) begin
+      end else if (idle_checks && ready_cycle >= 0 && !mf_ready) begin
         wrong_value("mf_ready fell while idle");
       end
 
       if ($isunknown(ec_valid)) begin
         unknown_output(EC_VALID);
-      end else if (ec_valid) begin
+      end else if (idle_checks && ec_valid) begin
         wrong_value("ec_valid high with no traffic");
       end
 
@@ -132,7 +162,7 @@ module xcheck_tb;
 
       if (cfg_released && $isunknown(cfg_ack)) begin
         unknown_output(CFG_ACK);
-      end else if (cfg_released && cfg_ack) begin
+      end else if (idle_checks && cfg_released && cfg_ack) begin
         wrong_value("cfg_ack high with no request");
       end
 
@@ -141,10 +171,152 @@ module xcheck_tb;
         finish();
       end
 
-      if (ready_cycle >= 0 && core_cycle >= ready_cycle + CHECK_CYCLES) begin
+      if (idle_checks && ready_cycle >= 0 && core_cycle >= ready_cycle + CHECK_CYCLES) begin
+        idle_checks = 1'b0;
+        -> idle_done;
+      end
+    end
+  end
+
+  // Configuration host, four-phase on clk_cfg
+  task automatic cfg_access(input bit write, input logic [5:0] address, input logic [31:0] data,
+                            output logic [31:0] value);
+    int waited = 0;
+    @(posedge clk_cfg);
+    cfg_req <= 1'b1;
+    cfg_write <= write;
+    cfg_addr <= address;
+    cfg_wdata <= data;
+    do begin
+      @(posedge clk_cfg);
+      if (++waited > 100) begin
+        wrong_value($sformatf("no cfg_ack for the access to %h", address));
+        finish();
+      end
+    end while (cfg_ack !== 1'b1);
+    value = cfg_rdata;
+    cfg_req <= 1'b0;
+    while (cfg_ack !== 1'b0) begin
+      @(posedge clk_cfg);
+      if (++waited > 100) begin
+        wrong_value("cfg_ack stays high after cfg_req fell");
         finish();
       end
     end
+  endtask
+
+  task automatic expect_register(input logic [5:0] address, input logic [31:0] want, input string what);
+    logic [31:0] value;
+    cfg_access(1'b0, address, 32'd0, value);
+    if (value !== want) begin
+      wrong_value($sformatf("%s: register %h reads %h, want %h", what, address, value, want));
+    end
+  endtask
+
+  // Control, margin and counters at their reset values, no inject armed
+  task automatic check_registers(input string what);
+    expect_register(6'h01, 32'd0, what);
+    expect_register(6'h02, 32'd0, what);
+    expect_register(6'h03, 32'd1, what);
+    for (int address = 4; address <= 13; address++) begin
+      expect_register(6'(address), 32'd0, what);
+    end
+  endtask
+
+  // One sequence in a stream of its own, and its record
+  task automatic check_stream(input string what);
+    int waited = 0;
+    @(negedge clk_core);
+    mf_valid = 1'b1;
+    mf_seq_valid = 1'b1;
+    mf_seq = {2'd0, 22'd1, 17'd4, 17'd0};
+    mf_lit_valid = 4'd0;
+    mf_lit_data = 32'd0;
+    mf_last = 1'b1;
+    do begin
+      @(posedge clk_core);
+    end while (mf_ready !== 1'b1);
+    @(negedge clk_core);
+    mf_valid = 1'b0;
+    mf_seq_valid = 1'bx;
+    mf_seq = 'x;
+    mf_lit_valid = 'x;
+    mf_lit_data = 'x;
+    mf_last = 1'bx;
+    do begin
+      @(posedge clk_core);
+      if (++waited > 2000) begin
+        wrong_value($sformatf("%s: no record 2000 cycles after the stream", what));
+        return;
+      end
+    end while (ec_valid !== 1'b1);
+    if (ec_data !== ONE_SEQUENCE_RECORD) begin
+      wrong_value($sformatf("%s: record %h, want %h (bit 79 %b)", what, ec_data, ONE_SEQUENCE_RECORD, ec_data[79]));
+    end
+  endtask
+
+  // Start state of the crossing flops, as power-up can leave them
+  // Each flop's output is forced from the fall of the pins to the first edge
+  // of its clock, which then loads the flop from it. Released just after that
+  // edge, the flop keeps what it loaded. run.sh writes start_state.svh from the
+  // netlist, with a write of 5 to CONTROL waiting in the core's synchronizer.
+  `include "start_state.svh"
+
+  task automatic reset_from_start_state(real phase, bit cfg_first);
+    force_start_state();
+    fork
+      reset_both(phase, cfg_first);
+      begin
+        @(posedge clk_cfg);
+        #0.02;
+        release_cfg_start_state();
+      end
+      begin
+        @(posedge clk_core);
+        #0.02;
+        release_core_start_state();
+      end
+    join
+  endtask
+
+  task automatic wait_ready();
+    int waited = 0;
+    do begin
+      @(posedge clk_core);
+      if (++waited > READY_BOUND + 10) begin
+        wrong_value($sformatf("mf_ready still low %0d cycles after reset", waited));
+        finish();
+      end
+    end while (mf_ready !== 1'b1);
+  endtask
+
+  real phases [4] = '{0.1, 2.5, 4.8, 4.9};
+
+  initial begin
+    string what;
+    logic [31:0] value;
+    real phase;
+    bit cfg_first;
+    @(idle_done);
+    check_registers("after both resets from an unknown start");
+    check_stream("after both resets from an unknown start");
+    for (int round = 0; round < 8; round++) begin
+      phase = phases[round / 2];
+      cfg_first = 1'(round % 2);
+      what = $sformatf("start state with CONTROL = 5 waiting, first clk_cfg edge %0.1f ns after the fall, %s first",
+                       phase, cfg_first ? "rst_cfg_n" : "rst_core_n");
+      cfg_access(1'b1, 6'h02, 32'h0000_1234, value);
+      cfg_access(1'b1, 6'h01, 32'h0000_0001, value);
+      cfg_clock_run = 1'b0;
+      #(2 * CFG_PERIOD);
+      @(posedge clk_core);
+      #(0.3 * CORE_PERIOD);
+      reset_from_start_state(phase, cfg_first);
+      wait_ready();
+      check_registers(what);
+      check_stream(what);
+    end
+    finish();
   end
 
   task automatic finish();
@@ -166,8 +338,8 @@ module xcheck_tb;
 
   // Watchdog
   initial begin
-    #2000;
-    $display("XCHECK FAIL: watchdog at 2 us");
+    #200000;
+    $display("XCHECK FAIL: watchdog at 200 us");
     $finish;
   end
 
