@@ -56,10 +56,16 @@ set_output_delay {*}$cfg_outside -max 2000 $cfg_outputs
 set_output_delay {*}$cfg_outside -min 0 $cfg_outputs
 
 # Reset synchronizers
-set synchronizer_resets [get_pins {*u_core_reset_sync.stage*/RESETN *u_cfg_reset_sync.stage*/RESETN *u_port_reset_sync.stage*/RESETN}]
+set synchronizer_resets [get_pins {*u_core_reset_sync.stage*/RESETN *u_cfg_reset_sync.stage*/RESETN}]
 # Scan mode selects the reset pins around the synchronizers, so their
 # flops drive nothing in this mode and their removal checks have no meaning.
 set_false_path -from [get_ports {rst_core_n rst_cfg_n}] -to $synchronizer_resets
+
+set port_resets [get_pins *u_port_reset_sync.stage*/RESETN]
+# The core's synchronizer of rst_cfg_n is a crossing from a clk_cfg input,
+# so it keeps a bound of one shift period instead.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports rst_cfg_n] -to $port_resets
+set_false_path -hold -from [get_ports rst_cfg_n] -to $port_resets
 
 # Configuration crossing
 set request_stage [get_cells *u_req_sync.stage1*]

@@ -16,7 +16,7 @@ views: $(BUILD)/bsu_ss.lib $(BUILD)/bsu_ff.lib
 
 # Clock tree and repair at both corners
 $(BUILD)/cts.hash: $(BUILD)/3_place.odb FORCE
-	$(call stamp,cat $(BUILD)/place.hash $(BACK_TCL) flow/cts.tcl flow/clock_tree.tcl flow/tree_spacing.tcl flow/clock_guides.tcl flow/scan_order.tcl $(SDC))
+	$(call stamp,cat $(BUILD)/place.hash $(BACK_TCL) flow/cts.tcl flow/clock_tree.tcl flow/tree_spacing.tcl flow/clock_guides.tcl flow/scan_order.tcl $(FUNC_SDC))
 
 $(BUILD)/4_cts.odb: $(BUILD)/cts.hash
 	$(OPENROAD) flow/cts.tcl > $(LOGS)/4_cts.log 2>&1 \
@@ -80,7 +80,7 @@ $(BUILD)/5_2_route.odb: $(BUILD)/route.hash
 # Timing ECO on the extracted routing, which passes the database on
 # unchanged when setup and hold are met
 $(BUILD)/eco.hash: $(BUILD)/5_2_route.odb FORCE
-	$(call stamp,cat $(BUILD)/route.hash $(BACK_TCL) flow/eco.tcl $(SDC))
+	$(call stamp,cat $(BUILD)/route.hash $(BACK_TCL) flow/eco.tcl $(FUNC_SDC))
 
 # With nothing to repair the stage copies the routed database, which keeps
 # that file's date, so the target is touched to stand newer than its hash.

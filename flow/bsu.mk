@@ -15,7 +15,9 @@ MAP_LIBS := $(patsubst $(PLATFORM_LIB)/%.lib.gz,$(LIBS)/%.lib,$(wildcard $(PLATF
 
 COMMON_TCL := flow/setup.tcl
 SESSION_TCL := $(COMMON_TCL) flow/session.tcl flow/report.tcl
-SDC := constraints/bsu_func.sdc constraints/bsu_shift.sdc
+# The layout stages read only the functional constraints, the views both modes
+FUNC_SDC := constraints/bsu_func.sdc
+SDC := $(FUNC_SDC) constraints/bsu_shift.sdc
 
 # Peak memory and wall time of every stage go to the end of its log
 RUN = /usr/bin/time -f 'stage time %e s, peak memory %M kB'
@@ -53,7 +55,7 @@ $(BUILD)/1_synth.v: $(BUILD)/synth.hash | $(MAP_LIBS)
 
 # Floorplan, power grid and scan flops
 $(BUILD)/floorplan.hash: $(BUILD)/1_synth.v FORCE
-	$(call stamp,cat $(BUILD)/1_synth.v $(SESSION_TCL) flow/floorplan.tcl flow/pdn.tcl flow/scan.tcl flow/spare.tcl $(SDC))
+	$(call stamp,cat $(BUILD)/1_synth.v $(SESSION_TCL) flow/floorplan.tcl flow/pdn.tcl flow/scan.tcl flow/spare.tcl $(FUNC_SDC))
 
 $(BUILD)/2_scan.odb: $(BUILD)/floorplan.hash
 	@mkdir -p $(LOGS)
