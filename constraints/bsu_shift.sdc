@@ -61,11 +61,11 @@ set synchronizer_resets [get_pins {*u_core_reset_sync.stage*/RESETN *u_cfg_reset
 # flops drive nothing in this mode and their removal checks have no meaning.
 set_false_path -from [get_ports {rst_core_n rst_cfg_n}] -to $synchronizer_resets
 
-set port_resets [get_pins *u_port_reset_sync.stage*/RESETN]
-# The core's synchronizer of rst_cfg_n is a crossing from a clk_cfg input,
-# so it keeps a bound of one shift period instead.
-set_max_delay 10000 -ignore_clock_latency -from [get_ports rst_cfg_n] -to $port_resets
-set_false_path -hold -from [get_ports rst_cfg_n] -to $port_resets
+# Scan mode takes rst_cfg_n around the synchronizers into the core's access
+# logic too, and it clears the core's synchronizer of it, so in this mode it
+# is an asynchronous input to clk_core as well, bounded by one shift period.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports rst_cfg_n] -to [get_clocks clk_core]
+set_false_path -hold -from [get_ports rst_cfg_n] -to [get_clocks clk_core]
 
 # Configuration crossing
 set request_stage [get_cells *u_req_sync.stage1*]

@@ -386,6 +386,8 @@ def fill_missing(cell, block, model, diffs):
     clock latency, into a check against the clock's edge on the rising
     reset only. The block times both edges, so the other edge's table is
     copied and its difference taken from the model's slack on that edge.
+    rst_cfg_n reaches synchronizers in both clocks and has an arc for
+    each, and each gets the copy.
     """
     pin_of = pins(cell)
     column = {("max", "rise"): 2, ("max", "fall"): 3, ("min", "rise"): 4, ("min", "fall"): 5}
@@ -394,18 +396,19 @@ def fill_missing(cell, block, model, diffs):
         if delta is not None or is_output(block, port):
             continue
         groups = timing_groups(pin_of[port], CHECK_TYPES[side])
-        if len(groups) != 1:
-            raise ValueError("%s: %d %s check arcs" % (port, len(groups), side))
-        tables = {table.kind(): table for table in groups[0].groups()}
+        if not groups:
+            raise ValueError("%s: no %s check arc" % (port, side))
         key = "%s_constraint" % edge
         other_edge = "fall" if edge == "rise" else "rise"
-        other = tables.get("%s_constraint" % other_edge)
-        if other is None:
-            raise ValueError("%s: no %s arc to copy" % (port, key))
-        if key not in tables:
-            twin = other.copy()
-            twin.header = twin.header.replace(other.kind(), key)
-            groups[0].items.insert(groups[0].items.index(other) + 1, twin)
+        for group in groups:
+            tables = {table.kind(): table for table in group.groups()}
+            other = tables.get("%s_constraint" % other_edge)
+            if other is None:
+                raise ValueError("%s: no %s arc to copy" % (port, key))
+            if key not in tables:
+                twin = other.copy()
+                twin.header = twin.header.replace(other.kind(), key)
+                group.items.insert(group.items.index(other) + 1, twin)
         filled[(point, port, side, edge)] = \
             float(model[point][port][column[(side, other_edge)]]) - float(block[point][port][column[(side, edge)]])
     return filled
@@ -417,7 +420,8 @@ def correct(cell, block, worst):
     A check arc's constraint moves with the slack difference. A later output
     lowers setup slack and raises hold slack, so a clock-to-output row moves
     by the setup difference in the max model and against the hold one in
-    the min model.
+    the min model. The sessions give one least slack for each port edge,
+    so a port with check arcs against both clocks moves them together.
     """
     pin_of = pins(cell)
     moved = 0
@@ -426,9 +430,9 @@ def correct(cell, block, worst):
             continue
         pin = pin_of[port]
         if not is_output(block, port):
-            groups = timing_groups(pin, CHECK_TYPES[side])
-            table = [table for table in groups[0].groups() if table.kind() == "%s_constraint" % edge][0]
-            moved += move(table, entry, delta)
+            for group in timing_groups(pin, CHECK_TYPES[side]):
+                table = [table for table in group.groups() if table.kind() == "%s_constraint" % edge][0]
+                moved += move(table, entry, delta)
             continue
         groups = timing_groups(pin, ("rising_edge", "falling_edge"))
         if len(groups) != 1:
