@@ -18,21 +18,25 @@ global_placement -timing_driven -routability_driven -density 0.62
 
 # Spare clusters
 # Centres come from the legalised register places, within 18 um of every
-# register to leave room for the flops' spread, the places of the other
-# cells, within 25 um of each, and the pins of the block and the macros'
-# clock pins, within 20 um, where port and macro clock buffers come later
-# (26.7 um from the nearest cluster on run d2). On the places of global placement
-# alone, legalisation later took a register 21 um from the nearest spare
-# flop. Each cluster goes into the free sites around its centre and is
-# held there.
+# register to leave room for the flops' spread, the row area outside the
+# blockages in 2 um squares, within 23 um of each, and the pins of the block
+# and the macros' clock pins, within 20 um, where port and macro clock
+# buffers come later (26.7 um from the nearest cluster on run d2). The row
+# area stands in for the cells, since repair and tree buffers later take
+# places that no cell held here (a trunk buffer 35.1 um from the nearest
+# cluster on run r22). On the places of global placement alone,
+# legalisation later took a register 21 um from the nearest spare flop.
+# Each cluster goes into the free sites around its centre and is held
+# there.
 detailed_placement
 set block [ord::get_db_block]
 set points [lmap point [register_points $block] {
   lassign $point x y unit row
   list $x $y 18.0 $row
 }]
-foreach point [cell_points $block 2.0] {
-  lappend points [list {*}$point 25.0 1]
+foreach point [row_points $block 2.0] {
+  lassign $point x y row
+  lappend points [list $x $y 23.0 $row]
 }
 foreach point [pin_points $block] {
   lappend points [list {*}$point 20.0 0]

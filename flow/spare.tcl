@@ -180,22 +180,37 @@ proc register_points {block} {
   return $points
 }
 
-# Places taken by other cells, one point for each square of the given
-# size that holds any on a row
-proc cell_points {block size} {
+# Squares of the given size that hold row area outside the placement
+# blockages, one point each with whether its centre lies on a row. Repair
+# and the clock tree add buffers after the clusters are placed, wherever
+# their nets run, so every place that a cell can take needs a cluster in
+# reach, not only those taken at global placement.
+proc row_points {block size} {
   set dbu [$block getDbUnitsPerMicron]
+  set step [expr {round($size * $dbu)}]
   set grid [row_grid $block]
+  set blockages [lmap blockage [$block getBlockages] {$blockage getBBox}]
   set squares [dict create]
-  foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master isBlock] || [$master getType] ne "CORE" || [string match spare_* [$inst getName]]} continue
-    lassign [$inst getLocation] x y
-    if {![on_row $grid $x $y]} continue
-    dict set squares [expr {int($x / $dbu / $size)}],[expr {int($y / $dbu / $size)}] 1
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    for {set x [$box xMin]} {$x < [$box xMax]} {incr x [expr {$step / 2}]} {
+      set blocked 0
+      foreach area $blockages {
+        if {$x >= [$area xMin] && $x < [$area xMax] && $y >= [$area yMin] && $y < [$area yMax]} {
+          set blocked 1
+        }
+      }
+      if {!$blocked} {
+        dict set squares [expr {$x / $step}],[expr {$y / $step}] 1
+      }
+    }
   }
   lmap key [dict keys $squares] {
     lassign [split $key ,] i j
-    list [expr {($i + 0.5) * $size}] [expr {($j + 0.5) * $size}]
+    set x [expr {($i + 0.5) * $size}]
+    set y [expr {($j + 0.5) * $size}]
+    list $x $y [on_row $grid [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]]
   }
 }
 
