@@ -37,49 +37,51 @@ set_timing_derate -late 1.10 -cell_check $macros
 # edge at its port: each input delay is the budget plus the reference
 # register's arrival, and each output delay the budget less it, the late
 # arrival for max and the early one for min)
-# clk_core: register u_regs.close_time[0]$_DFF_P_/CLK, early 168.465 ps, late 196.002 ps
-# clk_cfg: register u_cfg_port.cfg_rdata[4]$_DFFE_PP_/CLK, early 38.620 ps, late 45.397 ps
+# clk_core: register spare_c37_sdfhx1_1/CLK, early 176.544 ps, late 204.549 ps
+# clk_cfg: register u_cfg_port.addr_in[1]$_DFF_P_/CLK, early 39.005 ps, late 45.691 ps
 
 # Match finder, west edge
 set match_finder_inputs [get_ports -filter "direction == input" mf_*]
-set_input_delay -clock clk_core -max 576.002 $match_finder_inputs
-set_input_delay -clock clk_core -min 168.465 $match_finder_inputs
-set_output_delay -clock clk_core -max 183.998 [get_ports mf_ready]
-set_output_delay -clock clk_core -min -168.465 [get_ports mf_ready]
+set_input_delay -clock clk_core -max 584.549 $match_finder_inputs
+set_input_delay -clock clk_core -min 176.544 $match_finder_inputs
+set_output_delay -clock clk_core -max 175.451 [get_ports mf_ready]
+set_output_delay -clock clk_core -min -176.544 [get_ports mf_ready]
 
 # Entropy coder, east edge
-set_input_delay -clock clk_core -max 646.002 [get_ports ec_ready]
-set_input_delay -clock clk_core -min 168.465 [get_ports ec_ready]
+set_input_delay -clock clk_core -max 654.549 [get_ports ec_ready]
+set_input_delay -clock clk_core -min 176.544 [get_ports ec_ready]
 set entropy_outputs [get_ports {ec_valid ec_data*}]
-set_output_delay -clock clk_core -max 253.998 $entropy_outputs
-set_output_delay -clock clk_core -min -168.465 $entropy_outputs
+set_output_delay -clock clk_core -max 245.451 $entropy_outputs
+set_output_delay -clock clk_core -min -176.544 $entropy_outputs
 
 # Configuration port, south edge
 set cfg_inputs [get_ports -filter "direction == input" cfg_*]
 set cfg_outputs [get_ports -filter "direction == output" cfg_*]
-set_input_delay -clock clk_cfg -max 2295.397 $cfg_inputs
-set_input_delay -clock clk_cfg -min 38.620 $cfg_inputs
-set_output_delay -clock clk_cfg -max 2204.603 $cfg_outputs
-set_output_delay -clock clk_cfg -min -38.620 $cfg_outputs
+set_input_delay -clock clk_cfg -max 2295.691 $cfg_inputs
+set_input_delay -clock clk_cfg -min 39.005 $cfg_inputs
+set_output_delay -clock clk_cfg -max 2204.309 $cfg_outputs
+set_output_delay -clock clk_cfg -min -39.005 $cfg_outputs
 
 # Scan ports
 # They carry no data in this mode, but the last flop of each chain drives its
 # scan_out. A fifth of the period of the chain's clock keeps them timed.
 set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_input_delay -clock clk_core -max 376.002 $core_scan_in
-set_input_delay -clock clk_core -min 168.465 $core_scan_in
-set_output_delay -clock clk_core -max -16.002 $core_scan_out
-set_output_delay -clock clk_core -min -168.465 $core_scan_out
-set_input_delay -clock clk_cfg -max 1045.397 [get_ports {scan_in[7]}]
-set_input_delay -clock clk_cfg -min 38.620 [get_ports {scan_in[7]}]
-set_output_delay -clock clk_cfg -max 954.603 [get_ports {scan_out[7]}]
-set_output_delay -clock clk_cfg -min -38.620 [get_ports {scan_out[7]}]
+set_input_delay -clock clk_core -max 384.549 $core_scan_in
+set_input_delay -clock clk_core -min 176.544 $core_scan_in
+set_output_delay -clock clk_core -max -24.549 $core_scan_out
+set_output_delay -clock clk_core -min -176.544 $core_scan_out
+set_input_delay -clock clk_cfg -max 1045.691 [get_ports {scan_in[7]}]
+set_input_delay -clock clk_cfg -min 39.005 [get_ports {scan_in[7]}]
+set_output_delay -clock clk_cfg -max 954.309 [get_ports {scan_out[7]}]
+set_output_delay -clock clk_cfg -min -39.005 [get_ports {scan_out[7]}]
 
 # Resets
 set reset_pins [get_ports {rst_core_n rst_cfg_n}]
-# Both reset pins are asynchronous and reach only their reset synchronizers,
-# so one core period bounds them.
+# Both reset pins are asynchronous and reach only the clears of their
+# synchronizers' first two stages and, through them, the third stage, whose
+# output is the reset that the logic takes at a clock edge. One core period
+# bounds them.
 set_max_delay 909 -ignore_clock_latency -from $reset_pins
 # An asynchronous assertion has no hold relation to either clock.
 set_false_path -hold -from $reset_pins

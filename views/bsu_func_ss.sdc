@@ -37,49 +37,51 @@ set_timing_derate -late 1.10 -cell_check $macros
 # edge at its port: each input delay is the budget plus the reference
 # register's arrival, and each output delay the budget less it, the late
 # arrival for max and the early one for min)
-# clk_core: register spare_c25_sdfhx1_1/CLK, early 223.905 ps, late 260.968 ps
-# clk_cfg: register u_cfg_port.cfg_rdata[4]$_DFFE_PP_/CLK, early 59.640 ps, late 71.281 ps
+# clk_core: register spare_c61_sdfhx1_1/CLK, early 250.034 ps, late 291.517 ps
+# clk_cfg: register u_cfg_port.cfg_rdata[11]$_DFFE_PP_/CLK, early 59.730 ps, late 70.953 ps
 
 # Match finder, west edge
 set match_finder_inputs [get_ports -filter "direction == input" mf_*]
-set_input_delay -clock clk_core -max 640.968 $match_finder_inputs
-set_input_delay -clock clk_core -min 223.905 $match_finder_inputs
-set_output_delay -clock clk_core -max 119.032 [get_ports mf_ready]
-set_output_delay -clock clk_core -min -223.905 [get_ports mf_ready]
+set_input_delay -clock clk_core -max 671.517 $match_finder_inputs
+set_input_delay -clock clk_core -min 250.034 $match_finder_inputs
+set_output_delay -clock clk_core -max 88.483 [get_ports mf_ready]
+set_output_delay -clock clk_core -min -250.034 [get_ports mf_ready]
 
 # Entropy coder, east edge
-set_input_delay -clock clk_core -max 710.968 [get_ports ec_ready]
-set_input_delay -clock clk_core -min 223.905 [get_ports ec_ready]
+set_input_delay -clock clk_core -max 741.517 [get_ports ec_ready]
+set_input_delay -clock clk_core -min 250.034 [get_ports ec_ready]
 set entropy_outputs [get_ports {ec_valid ec_data*}]
-set_output_delay -clock clk_core -max 189.032 $entropy_outputs
-set_output_delay -clock clk_core -min -223.905 $entropy_outputs
+set_output_delay -clock clk_core -max 158.483 $entropy_outputs
+set_output_delay -clock clk_core -min -250.034 $entropy_outputs
 
 # Configuration port, south edge
 set cfg_inputs [get_ports -filter "direction == input" cfg_*]
 set cfg_outputs [get_ports -filter "direction == output" cfg_*]
-set_input_delay -clock clk_cfg -max 2321.281 $cfg_inputs
-set_input_delay -clock clk_cfg -min 59.640 $cfg_inputs
-set_output_delay -clock clk_cfg -max 2178.719 $cfg_outputs
-set_output_delay -clock clk_cfg -min -59.640 $cfg_outputs
+set_input_delay -clock clk_cfg -max 2320.953 $cfg_inputs
+set_input_delay -clock clk_cfg -min 59.730 $cfg_inputs
+set_output_delay -clock clk_cfg -max 2179.047 $cfg_outputs
+set_output_delay -clock clk_cfg -min -59.730 $cfg_outputs
 
 # Scan ports
 # They carry no data in this mode, but the last flop of each chain drives its
 # scan_out. A fifth of the period of the chain's clock keeps them timed.
 set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_input_delay -clock clk_core -max 440.968 $core_scan_in
-set_input_delay -clock clk_core -min 223.905 $core_scan_in
-set_output_delay -clock clk_core -max -80.968 $core_scan_out
-set_output_delay -clock clk_core -min -223.905 $core_scan_out
-set_input_delay -clock clk_cfg -max 1071.281 [get_ports {scan_in[7]}]
-set_input_delay -clock clk_cfg -min 59.640 [get_ports {scan_in[7]}]
-set_output_delay -clock clk_cfg -max 928.719 [get_ports {scan_out[7]}]
-set_output_delay -clock clk_cfg -min -59.640 [get_ports {scan_out[7]}]
+set_input_delay -clock clk_core -max 471.517 $core_scan_in
+set_input_delay -clock clk_core -min 250.034 $core_scan_in
+set_output_delay -clock clk_core -max -111.517 $core_scan_out
+set_output_delay -clock clk_core -min -250.034 $core_scan_out
+set_input_delay -clock clk_cfg -max 1070.953 [get_ports {scan_in[7]}]
+set_input_delay -clock clk_cfg -min 59.730 [get_ports {scan_in[7]}]
+set_output_delay -clock clk_cfg -max 929.047 [get_ports {scan_out[7]}]
+set_output_delay -clock clk_cfg -min -59.730 [get_ports {scan_out[7]}]
 
 # Resets
 set reset_pins [get_ports {rst_core_n rst_cfg_n}]
-# Both reset pins are asynchronous and reach only their reset synchronizers,
-# so one core period bounds them.
+# Both reset pins are asynchronous and reach only the clears of their
+# synchronizers' first two stages and, through them, the third stage, whose
+# output is the reset that the logic takes at a clock edge. One core period
+# bounds them.
 set_max_delay 909 -ignore_clock_latency -from $reset_pins
 # An asynchronous assertion has no hold relation to either clock.
 set_false_path -hold -from $reset_pins

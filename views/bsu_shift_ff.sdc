@@ -38,31 +38,37 @@ set_timing_derate -late 1.10 -cell_check $macros
 # edge at its port: each input delay is the budget plus the reference
 # register's arrival, and each output delay the budget less it, the late
 # arrival for max and the early one for min)
-# clk_core: register u_intake.seg_last[0][10]$_DFFE_PP_/CLK, early 164.935 ps, late 190.330 ps
-# clk_cfg: register u_cfg_port.cfg_rdata[4]$_DFFE_PP_/CLK, early 38.620 ps, late 45.397 ps
+# clk_core: register spare_c31_sdfhx1_1/CLK, early 167.667 ps, late 193.553 ps
+# clk_cfg: register u_cfg_port.addr_in[1]$_DFF_P_/CLK, early 39.005 ps, late 45.691 ps
 
 # Every port, a fifth of the tester period each way
 set core_inputs [get_ports {mf_valid mf_seq_valid mf_seq* mf_lit_valid* mf_lit_data* mf_last ec_ready rst_core_n scan_en scan_mode}]
 lappend core_inputs {*}[get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set core_outputs [get_ports {mf_ready ec_valid ec_data*}]
 lappend core_outputs {*}[get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_input_delay -clock clk_core -max 2190.330 $core_inputs
-set_input_delay -clock clk_core -min 164.935 $core_inputs
-set_output_delay -clock clk_core -max 1809.670 $core_outputs
-set_output_delay -clock clk_core -min -164.935 $core_outputs
+set_input_delay -clock clk_core -max 2193.553 $core_inputs
+set_input_delay -clock clk_core -min 167.667 $core_inputs
+set_output_delay -clock clk_core -max 1806.447 $core_outputs
+set_output_delay -clock clk_core -min -167.667 $core_outputs
 
 set cfg_inputs [get_ports {cfg_req cfg_write cfg_addr* cfg_wdata* rst_cfg_n scan_in[7]}]
 set cfg_outputs [get_ports {cfg_ack cfg_rdata* scan_out[7]}]
-set_input_delay -clock clk_cfg -max 2045.397 $cfg_inputs
-set_input_delay -clock clk_cfg -min 38.620 $cfg_inputs
-set_output_delay -clock clk_cfg -max 1954.603 $cfg_outputs
-set_output_delay -clock clk_cfg -min -38.620 $cfg_outputs
+set_input_delay -clock clk_cfg -max 2045.691 $cfg_inputs
+set_input_delay -clock clk_cfg -min 39.005 $cfg_inputs
+set_output_delay -clock clk_cfg -max 1954.309 $cfg_outputs
+set_output_delay -clock clk_cfg -min -39.005 $cfg_outputs
 
 # Reset synchronizers
 set synchronizer_resets [get_pins {*u_core_reset_sync.stage*/RESETN *u_cfg_reset_sync.stage*/RESETN}]
-# Scan mode selects the reset pins around both synchronizers, so their
+# Scan mode selects the reset pins around the synchronizers, so their
 # flops drive nothing in this mode and their removal checks have no meaning.
 set_false_path -from [get_ports {rst_core_n rst_cfg_n}] -to $synchronizer_resets
+
+# Scan mode takes rst_cfg_n around the synchronizers into the core's access
+# logic too, and it clears the core's synchronizer of it, so in this mode it
+# is an asynchronous input to clk_core as well, bounded by one shift period.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports rst_cfg_n] -to [get_clocks clk_core]
+set_false_path -hold -from [get_ports rst_cfg_n] -to [get_clocks clk_core]
 
 # Configuration crossing
 set request_stage [get_cells *u_req_sync.stage1*]

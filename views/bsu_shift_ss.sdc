@@ -38,31 +38,37 @@ set_timing_derate -late 1.10 -cell_check $macros
 # edge at its port: each input delay is the budget plus the reference
 # register's arrival, and each output delay the budget less it, the late
 # arrival for max and the early one for min)
-# clk_core: register u_regs.parity_error_q$_SDFF_PP0_/CLK, early 247.984 ps, late 289.750 ps
-# clk_cfg: register u_cfg_port.cfg_rdata[4]$_DFFE_PP_/CLK, early 59.640 ps, late 71.281 ps
+# clk_core: register spare_c61_sdfhx1_4/CLK, early 252.838 ps, late 292.374 ps
+# clk_cfg: register u_cfg_port.cfg_rdata[11]$_DFFE_PP_/CLK, early 59.730 ps, late 70.953 ps
 
 # Every port, a fifth of the tester period each way
 set core_inputs [get_ports {mf_valid mf_seq_valid mf_seq* mf_lit_valid* mf_lit_data* mf_last ec_ready rst_core_n scan_en scan_mode}]
 lappend core_inputs {*}[get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set core_outputs [get_ports {mf_ready ec_valid ec_data*}]
 lappend core_outputs {*}[get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_input_delay -clock clk_core -max 2289.750 $core_inputs
-set_input_delay -clock clk_core -min 247.984 $core_inputs
-set_output_delay -clock clk_core -max 1710.250 $core_outputs
-set_output_delay -clock clk_core -min -247.984 $core_outputs
+set_input_delay -clock clk_core -max 2292.374 $core_inputs
+set_input_delay -clock clk_core -min 252.838 $core_inputs
+set_output_delay -clock clk_core -max 1707.626 $core_outputs
+set_output_delay -clock clk_core -min -252.838 $core_outputs
 
 set cfg_inputs [get_ports {cfg_req cfg_write cfg_addr* cfg_wdata* rst_cfg_n scan_in[7]}]
 set cfg_outputs [get_ports {cfg_ack cfg_rdata* scan_out[7]}]
-set_input_delay -clock clk_cfg -max 2071.281 $cfg_inputs
-set_input_delay -clock clk_cfg -min 59.640 $cfg_inputs
-set_output_delay -clock clk_cfg -max 1928.719 $cfg_outputs
-set_output_delay -clock clk_cfg -min -59.640 $cfg_outputs
+set_input_delay -clock clk_cfg -max 2070.953 $cfg_inputs
+set_input_delay -clock clk_cfg -min 59.730 $cfg_inputs
+set_output_delay -clock clk_cfg -max 1929.047 $cfg_outputs
+set_output_delay -clock clk_cfg -min -59.730 $cfg_outputs
 
 # Reset synchronizers
 set synchronizer_resets [get_pins {*u_core_reset_sync.stage*/RESETN *u_cfg_reset_sync.stage*/RESETN}]
-# Scan mode selects the reset pins around both synchronizers, so their
+# Scan mode selects the reset pins around the synchronizers, so their
 # flops drive nothing in this mode and their removal checks have no meaning.
 set_false_path -from [get_ports {rst_core_n rst_cfg_n}] -to $synchronizer_resets
+
+# Scan mode takes rst_cfg_n around the synchronizers into the core's access
+# logic too, and it clears the core's synchronizer of it, so in this mode it
+# is an asynchronous input to clk_core as well, bounded by one shift period.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports rst_cfg_n] -to [get_clocks clk_core]
+set_false_path -hold -from [get_ports rst_cfg_n] -to [get_clocks clk_core]
 
 # Configuration crossing
 set request_stage [get_cells *u_req_sync.stage1*]
