@@ -185,8 +185,8 @@ block's own coordinates, orientation, and each input pin with its tie
 cell). Each cluster holds two inverters and two buffers of two strengths,
 NAND2, NOR2, two AND2, OR2, XOR2, XNOR2, AO22, AOI22, OAI22 and four
 ``SDFHx1`` scan flops, all LVT, and the specification's section "Spare cells
-and decoupling" gives the list. On run r21 every register lies within
-15.9 um of a spare flop and every cell within 21.0 um of a cluster.
+and decoupling" gives the list. On run r24 every register lies within
+17.4 um of a spare flop and every cell within 19.7 um of a cluster.
 
 Each spare input is tied low by a ``TIELOx1`` of its own, placed beside it,
 and every output is open. A metal-only change uses a spare gate in three
@@ -203,13 +203,13 @@ The spare flops are scan flops on the core chains, clocked from
 its clock, scan input and output in the chain, cuts the tie on ``D`` and
 drives ``D``; a spare AND2 in front of ``D`` gives it a synchronous reset,
 since the kit has no scan flop with reset. Repair may have upsized a spare
-flop like any register (three, one of them to SDFHx3, on run r21); the list gives each one's
+flop like any register (four, one of them to SDFHx3, on run r24); the list gives each one's
 master as built.
 
-Decap fills the free rows, 51,521 ``DECAPx10``, ``DECAPx6`` and
-``DECAPx4`` cells (LVT) with 217.8 pF at SS, from the kit's device
-models. The logic and clock tree switch about 29.7 pF a cycle on the
-sign-off workload (12.97 mW of dynamic power on run r21), so one cycle's charge drawn from the decap alone would
+Decap fills the free rows, 51,391 ``DECAPx10``, ``DECAPx6`` and
+``DECAPx4`` cells (LVT) with 217.2 pF at SS, from the kit's device
+models. The logic and clock tree switch about 30.8 pF a cycle on the
+sign-off workload (13.46 mW of dynamic power on run r24), so one cycle's charge drawn from the decap alone would
 move the supply by about 14%. That is an estimate, which leaves out the
 capacitance of idle logic, the macros and the grid. The SRAMs, at the
 specification's 55 mW, switch about 126 pF a cycle, which this decap can't
@@ -284,15 +284,15 @@ The chip need not put a driver against every input. The models cover any
 input slew from that of the BUFx4 up to each input's ``max_transition``,
 which is 90 ps at SS and FF on every input, the clock pins included,
 whether the input is driven by that buffer or by a ramp. The block keeps
-every port budget at 90 ps (on run r21 the least port slack at 90 ps is +72.3 ps of setup and +12.9 ps of hold at SS, in mode func), and ``clk_core``'s insertion
+every port budget at 90 ps (on run r24 the least port slack with every input at 90 ps is +41.4 ps of setup and +50.5 ps of hold at SS, in mode func), and ``clk_core``'s insertion
 stays within 350 ps. The models' check arcs, clock-to-output arcs and clock
 tree paths are tables over the data pin's and the clock pin's slew, with
 entries at the closure slew, midway and at 90 ps, each fitted to the worst
 of the block's own timing with the BUFx4 and with a ramp. ``make
 model-check`` compares models and block at 14 slew points per corner, the
 points between the entries included. They are never more than 1 ps
-optimistic (+0.93 ps at worst between entries), and at the closure
-slew they are up to about 2.5 ps pessimistic, with ``clk_core``'s clock tree
+optimistic (+0.94 ps at worst between entries), and at the closure
+slew they are up to about 2 ps pessimistic, with ``clk_core``'s clock tree
 path range about 7 ps wider than the block's insertion.
 
 .. list-table::
@@ -323,9 +323,11 @@ path range about 7 ps wider than the block's insertion.
      - 1.0 ns / 1.0 ns
      - 2.0 ns / 2.0 ns
    * - ``rst_core_n``, ``rst_cfg_n``
-     - their own
+     - their own, and ``clk_core`` for ``rst_cfg_n`` too, since the core
+       synchronizes it as well
      - at most 909 ps to the synchronizers, no hold check
-     - 2.0 ns, past the synchronizers
+     - 2.0 ns, past the synchronizers; ``rst_cfg_n`` at most 10 ns to
+       ``clk_core``, no hold check
 
 In mode shift both clocks run at 10 ns. Every input lands in a flop, and
 every output comes from one, except ``ec_ready``, which drives the output
@@ -340,7 +342,7 @@ delay arcs, and the block on its final database with its own constraints,
 and compares the worst slack at every port edge, at 14 slew points per
 corner: the BUFx4 on every input, a ramp at the closure slew, midway and at
 90 ps on the data inputs, the clock pins or both, and a ramp at a quarter
-and three quarters of the way, between the table's entries. On run r21:
+and three quarters of the way, between the table's entries. On run r24:
 
 .. list-table::
    :header-rows: 1
@@ -349,14 +351,14 @@ and three quarters of the way, between the table's entries. On run r21:
      - SS, most optimistic / most pessimistic
      - FF, most optimistic / most pessimistic
    * - the twelve points on table entries
-     - +0.05 / -3.26
-     - +0.05 / -2.94
+     - +0.05 / -3.24
+     - +0.05 / -3.39
    * - a quarter of the way
-     - +0.83 / -1.15
-     - +0.93 / -1.13
+     - +0.90 / -1.21
+     - +0.94 / -1.12
    * - three quarters of the way
-     - +0.50 / -0.49
-     - +0.68 / -0.56
+     - +0.51 / -0.53
+     - +0.64 / -0.55
 
 Each figure is the model's worst slack less the block's at any port edge,
 in ps, so a positive figure is optimism; the check fails above 1 ps.
@@ -399,23 +401,23 @@ Scan has eight chains, each from ``scan_in[k]`` to ``scan_out[k]``, shifted
 in mode shift with ``scan_en`` and ``scan_mode`` high and both clocks at
 100 MHz. ASAP7's SDFH has only QN, so each stage inverts, and a chain of odd
 length returns the pattern inverted. The 288 spare flops are on the core
-chains, so every core chain is now of odd length.
+chains.
 
 .. list-table::
    :header-rows: 1
 
    * - Chain
      - Clock
-     - Flops (run r21)
+     - Flops (run r24)
    * - 0 to 5
      - ``clk_core``
-     - 1,761 each (returns inverted)
+     - 1,766 each (returns as shifted in)
    * - 6
      - ``clk_core``
-     - 1,757 (returns inverted)
+     - 1,765 (returns inverted)
    * - 7
      - ``clk_cfg``
-     - 116
+     - 117 (returns inverted)
 
 The chains are stitched at placement and reordered along the clock tree
 once it is built, so the order of flops in each chain comes from the routed
@@ -508,8 +510,8 @@ sign-off run compares them with the ones it has just built.
      - no
 
 The committed abstract and pin order come from run r11's final database,
-and r21 rebuilt them equal; the models, the hand-off SDC and the spare list
-come from run r21. The models give ``VDD`` and ``VSS`` as
+and r24 rebuilt them equal; the models, the hand-off SDC and the spare list
+come from run r24. The models give ``VDD`` and ``VSS`` as
 ``pg_pin`` with a voltage map (0.63 V at SS, 0.77 V at FF) and every signal
 pin its related supplies. ``make abstract-check`` tests the abstract and the
 pin order, ``make model-check`` the models and the hand-off SDC, and ``make
@@ -520,18 +522,17 @@ checksum (``make stream-check``).
 Open items
 ----------
 
-Release 1.1 is a candidate (run r21), not a release. The sign-off command
-passes it, but the rules report fails on one leaf clock wire piece of
-1.9 um on M5, which the whole-block repair route lifted; the flow now
-routes such a net again (not yet built in a full run). What the block does
-not carry or was not analyzed for, for the chip team to judge:
+Release 1.1 is a candidate (run r24, with the RTL repairs), not a release:
+the sign-off command passes it (30 checks, faults 7 of 7), and its
+release run has not been made.What the block does not carry or was not analyzed for, for
+the chip team to judge:
 
 - The decap's step of about 14% for one cycle's charge is an estimate
   from the switched capacitance alone, and the SRAMs' own decoupling is
   not described by their views.
 - The drop was analyzed statically only. No dynamic or vectorless drop
   analysis was run, and no current waveform of the clock edge is given.
-- No spare flop serves the 116 ``clk_cfg`` registers, and the distance to
+- No spare flop serves the 117 ``clk_cfg`` registers, and the distance to
   a cluster is to its middle: a cluster spans up to about 10 um, so the one
   cell of a kind that a fix needs can be farther.
 - The models are not measured for an input slew below the BUFx4's or above
@@ -541,7 +542,7 @@ Known weaknesses of the flow: the router checks no corner, end-of-line or
 keep-out rule against held special wires, so the flow's clock routes end
 with a repair route of the whole block, and the sign-off route check and
 DRC deck are the judges of the result. With the decap the signal route took
-36 minutes at 8 threads and peaked at 39.6 GB of the machine's 47 GB (run
-r21; 23 minutes and 27.7 GB on r18). Repair may upsize a spare flop that
-drives a chain link to another leaf (three on r21), since the flops can't be
+32 minutes at 8 threads and peaked at 25.2 GB of the machine's 47 GB (run
+r24; 36 minutes and 39.6 GB on r21). Repair may upsize a spare flop that
+drives a chain link to another leaf (four on r24), since the flops can't be
 held out of repair without stopping the buffering of ``scan_en``.

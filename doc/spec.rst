@@ -768,10 +768,13 @@ are named ``spare_cNN_<cell>_<k>`` and their tie cells
 
 Clusters go where the registers are. After global placement the design is
 legalised once, and the cluster centres are searched over the register
-places, the places of the other cells and the pins of the block and the
-macros' clock pins, where port and macro clock buffers stand later. The
-search asks for 18 um to every register, 25 um to every cell and 20 um to
-every pin, and keeps the best of six starts. Each cluster is then packed into
+places, the row area outside the placement blockages and the pins of the
+block and the macros' clock pins, where port and macro clock buffers stand
+later. The row area stands in for the cells, because the tree's trunk
+buffers and the repair buffers of global routing take places that no cell
+holds yet. The search asks for 18 um to every register, 23 um to every
+2 um square of row area and 20 um to every pin, and keeps the best of six
+starts. Each cluster is then packed into
 the free sites around its centre with the padding rule and held ``FIRM``.
 The spare logic cells, their tie cells and tie nets are marked don't-touch,
 so repair, resizing and hold fixing leave them alone. The spare flops can't
@@ -825,11 +828,11 @@ SS model card, read in place (``scripts/decap_cap.py``, which writes
 ``flow/decap_cap.tsv``). As a cross-check run by hand once, the same method
 gave an ``INVx1`` input 0.574 fF against the Liberty's 0.579 fF.
 
-The logic and clock tree draw 14.01 mW at SS on the sign-off workload (run
-r21), 12.97 mW of it dynamic, which is 29.7 pF switched per cycle (P over V
+The logic and clock tree draw 14.59 mW at SS on the sign-off workload (run
+r24), 13.46 mW of it dynamic, which is 30.8 pF switched per cycle (P over V
 squared times f, at 0.63 V and 1.1 GHz). Keeping the step of one cycle's
 charge near 5% would take about 600 pF, which the whitespace can't hold.
-The decap placed on r21 holds 217.8 pF (51,521 cells, 14,948 um2), so one
+The decap placed on r24 holds 217.2 pF (51,391 cells, 14,902 um2), so one
 cycle's charge drawn from it alone would move the supply by about 14%. That
 is an estimate, and a pessimistic one, since it leaves out the capacitance
 of idle logic, of the macros and of the grid. The SRAMs draw 55 mW at the
@@ -893,7 +896,7 @@ run r12, 77,988 on run r14 and 77,989 on run r17, with the own clock tree).
 Synthesis gives 65,000, and the clock tree, the hold buffers of both
 corners, the tie cells (one for each constant input, 647) and timing repair
 add the rest. The spare cells of release 1.1 and their tie cells add
-3,744, so run r21 places 82,437 cells, decap, fillers and taps aside. No
+3,744, so run r24 places 82,176 cells, decap, fillers and taps aside. No
 function was cut and nothing was added to reach a size.
 
 The outline follows from the synthesized area. 8,819 um2 of cells and 26,408

@@ -47,10 +47,21 @@ each line of the run list.
      - 66 merge decisions set exactly on their threshold, with the margin
        at D and at D + 1, so that an error of 1/256 bit in any price flips
        a partition flag
+   * - ``test=late_close_held,late_close_full,close_queue,reset_start``
+       (seed 11)
+     - one-sequence streams that close while no sequence-buffer bank is
+       free, behind held output and behind two full super-blocks; three
+       closes waiting for decisions, with DECISION_CYCLES read for the full
+       one; a write that crosses while the core is in reset, cut by the
+       configuration reset at every phase of the first ``clk_cfg`` edge and
+       in either order of release, and both pins dropped at 0.5 ns steps
+       across a request
 
-The eleven runs take 12.2 s of simulation together.
+The sign-off command allows twelve runs, so the four tests of the last one
+share it, and the bench takes a list of tests. The twelve runs take 18.6 s
+of simulation together.
 
-.. list-table:: Results, at commit 43ec91a
+.. list-table:: Results, at commit aee33d3
    :header-rows: 1
 
    * - Check
@@ -58,7 +69,7 @@ The eleven runs take 12.2 s of simulation together.
      - Result
    * - bench runs
      - every run ends with BENCH PASS
-     - 11 of 11
+     - 12 of 12
    * - line coverage
      - 90%
      - 100%
@@ -121,8 +132,13 @@ Checks on netlists
 ``make xcheck`` simulates the synthesized netlist in Icarus from an
 all-unknown start with both resets at their minimum length, and fails if
 ``mf_ready``, ``ec_valid``, ``cfg_ack`` or ``scan_out`` is unknown after
-reset or if ``mf_ready`` does not rise. It was shown to fail with the release
-unit's reset pins cut. It cannot see a missing reset on a flop whose input is
+reset or if ``mf_ready`` does not rise. It then repeats both resets from a
+stale request, with the request, its holds and the core's request
+synchronizer forced to a pending write of 5 to CONTROL until the first edge
+of each clock, at four phases of the first ``clk_cfg`` edge and in both
+orders of release, and reads the registers and the first record. It was
+shown to fail with the release unit's reset pins cut, and on the RTL before
+the reset repair (``4467832``), where CONTROL read 00000005. It cannot see a missing reset on a flop whose input is
 known during reset, because its clock gate is open then.
 
 ``make reset-check`` reads a netlist with the functional constraints and

@@ -637,3 +637,36 @@ ideal clocks until the tree is built.
      -
      -
      - Spare cells and decap of release 1.1
+   * - r22, clean clone of d503b0f; sign-off command at ca6045d
+     - d503b0f
+     - GDS; views stopped in the model fit (``rst_cfg_n: 2 max check arcs``); sign-off verdict FAIL
+     - +26.9
+     - 0
+     - +35.6 (SS), +12.2 (FF) in mode func; -139.5 in mode shift (``rst_cfg_n`` into ``clk_core``)
+     - 0
+     - 0 (router); 0 judged in the DRC deck; spare report FAIL, a trunk buffer 35.1 um from a cluster
+     - 81,972
+     - 55.6%
+     - RTL repairs of the decision start and the resets
+   * - r23, clean clone of ca6045d (stopped by hand in the trunk route once r22's spare report had failed)
+     - d503b0f
+     - trunk route
+     -
+     -
+     -
+     - 0
+     -
+     -
+     -
+     - RTL repairs of the decision start and the resets
+   * - r24, clean clone of f70a0aa; views committed and the sign-off command run with --record at 35b6f78
+     - d503b0f
+     - sign-off verdict (PASS); every own check passes
+     - +20.6
+     - 0
+     - +44.2 (SS), +15.0 (FF); ECO added 1 hold buffer
+     - 0
+     - 0 (router); 0 judged in the DRC deck; no clock piece off its layers
+     - 82,176
+     - 55.9%
+     - RTL repairs of the decision start and the resets
